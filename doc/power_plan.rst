@@ -1,0 +1,109 @@
+Power plan
+==========
+
+The engine has one supply pair, VDD and VSS, at 0.7 V in the typical corner that the static drop is judged at. The grid is built by ``flow/pdn.tcl`` from the values in the POWER GRID section of ``flow/settings.tcl``. The limit is 3% static drop per rail, which is 21 mV.
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+     - width (um)
+     - pitch per pair (um)
+   * - M1, M2
+     - horizontal
+     - rails on the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - straps, also over every macro
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - via landing under the M9 straps
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - straps, block supply pins
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - straps, block supply pins, feed points
+     - 1.6
+     - 10.8
+
+Notes on the grid:
+
+- The macros' supply pins are M4 bars across the macro. A macro grid puts M5 straps over them and joins them to the core M6 straps, so the macros need no ring.
+- M6 and M8 both run horizontally, so a via stack from M6 cannot land on M8. We add short-pitch M7 straps, centred under each M9 strap, to carry the stack. They take about 10% of the M7 tracks.
+- The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the tool's default arrays break the kit's cut spacing there.
+- The platform gives M8 and M9 no resistance. For estimates we set 8.4e-3 and 8.9e-3 kohm/um (about 0.34 and 0.36 ohm per square), which match the extraction rules.
+
+Feed points
+-----------
+
+Each rail is fed from bumps on a 40 um square pitch, with the VSS array offset by half a pitch in both directions. A bump is modelled as a 16 um pad: every M9 strap of its own rail that lies under the pad is fed at four points, 6 and 2 um above and below the bump centre. The feed points are written by ``flow/ir_estimate.tcl`` into ``ir/sources.txt`` of the placement stage, as ``NET M9 x y`` lines, which is the form sign-off takes as ``power.sources``.
+
+Bump centres at the current outline (core 224.964 x 187.650 um, die 227.124 x 189.810 um), in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+   * - VDD
+     - 21.1, 61.1, 101.1, 141.1, 181.1, 221.1
+     - 21.1, 61.1, 101.1, 141.1, 181.1
+   * - VSS
+     - 41.1, 81.1, 121.1, 161.1, 201.1
+     - 41.1, 81.1, 121.1, 161.1
+
+That gives 30 VDD and 20 VSS bumps. The positions move with the outline until it is frozen at RTL freeze.
+
+Early static drop
+-----------------
+
+The drop was estimated on the placed design of the first synthesized netlist (placement run in ``runs/floorplan_place.rst``), before routing. The method:
+
+- Each 256x64 macro is given 3 mW and each 64x64 macro 2 mW.
+- The remaining 50 mW of the 90 mW workload figure is spread over the standard cells in proportion to their area. There is no activity before routing, so hot spots of real switching are not seen.
+- The router's static solver is run per rail with the feed points above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop (mV)
+     - worst drop (% of 0.7 V)
+     - average drop (mV)
+   * - VDD
+     - 17.7
+     - 2.52
+     - 1.6
+   * - VSS
+     - 14.6
+     - 2.08
+     - 2.5
+
+These figures are estimates. They rest on an area-spread power, on the typical-only SRAM models and on layer resistances from the extraction rules, and the margin to 3% is small. If the routed workload power is higher or concentrated in the tracker, the M9 pitch can go down to 5.4 um or the bump pitch to 30 um.
+
+Known gaps
+----------
+
+- The solver reports that the supply pin metal of the eight 64x64 macros is joined to the grid over only part of its area (PSM-9101). The drop inside those macros is therefore taken as if the pins were joined, which sign-off may not do.
+- Ten rail segments beside the remap and lane macros have no via to the straps within two strap pitches (PDN-0257).
+- Current density is not checked. The kit gives no limits.

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+file mkdir $results
+
+proc save_stage {name} {
+  global results design_name
+  write_db $results/${design_name}_$name.odb
+  write_def $results/${design_name}_$name.def
+}
+
+proc report_timing_summary {title} {
+  puts "TIMING $title"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+
+# READ
+read_db $::env(INPUT)
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+
+# FIRST GLOBAL PLACEMENT
+global_placement -density $place_density -skip_io
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+save_stage stitched
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_timing_summary "global placement"
+save_stage global
+
+# REPAIR
+# scan_en is held by case analysis in the functional constraints, and its tree is built here too
+repair_design -case_ports
+estimate_parasitics -placement
+report_timing_summary "repair_design"
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_timing_summary "detailed placement"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_design_area
+check_routability -report_file $results/congestion.rpt
+
+# SAVE
+write_db $results/$design_name.odb
+write_def $results/$design_name.def
+write_verilog $results/$design_name.v

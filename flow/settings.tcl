@@ -1,0 +1,102 @@
+# DESIGN AND KIT
+set design_name vet_engine
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set slow_libs [list \
+  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $lib_dir/fakeram_256x64.lib \
+  $lib_dir/fakeregfile_64x64.lib]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set site_name asap7sc7p5t
+
+# FLOORPLAN
+set core_utilization 0.63            ;# cells after the scan swap, and macros, over the core
+set core_aspect 1.2                  ;# width over height
+set core_size {}                     ;# {width height} in um, fixes the outline once frozen
+set core_margin 1.08                 ;# die edge to core edge, four rows
+set macro_halo 2.0
+set remap_pin_channel 10.0           ;# between the two ways of a bank
+set remap_south_offset 8.0           ;# room for the clock pin, its mux and the trunk root
+set remap_north_banks {0 1}
+set remap_south_banks {2 3}
+set buffer_width 60.0                 ;# east band for the line buffer, router and channel ports
+set buffer_pin_channel 10.0          ;# between the two lane columns
+set buffer_column_lanes {{0 1 2 3} {4 5 6 7}}
+set control_height 24.0              ;# control band under the tracker
+set lookup_band_width 60.0           ;# lookup logic between the remap rows, from the west edge
+set region_density 0.70              ;# most cell area a region may hold over its free area
+set region_cells {
+  lookup  {u_lookup u_lock_table}
+  tracker {u_tracker}
+  buffer  {u_line_buffer u_router}
+  control {u_control u_ring u_clocking}
+}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 20.0                ;# taps must stand within 30 um of every cell
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pins_west {req_valid req_ready req_write req_addr req_tag req_check rsp_valid rsp_ready rsp_tag rsp_check}
+set pins_channel {cmd_valid cmd_write cmd_addr cmd_id cmd_credit wr_valid wr_data wr_credit rd_valid rd_id rd_data rd_credit}
+set pins_channel_count 4
+set pins_south {ring_in_valid ring_in_data ring_out_valid ring_out_data scan_en scan_mode scan_in scan_out core_rst_n ring_rst_n clk_ring clk_scan}
+set pin_clock clk_core
+set pin_clock_offset 4.0             ;# from the southwest core corner, on the south edge
+set pin_clock_layer M7
+
+# SCAN
+set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_chains 15
+set scan_ring_chains 1
+set scan_clock_ports {clk_core clk_ring}
+set scan_region_order {lookup control tracker buffer}
+set scan_sync_first_stage {*stage1*}  ;# first flop of each synchronizer, never a chain end
+set scan_band_height 5.4             ;# rows of the snake that orders a region
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544                   ;# only under the M9 straps, to land the stacked vias
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset 2.7
+set m9_width 1.6
+set m9_pitch 10.8
+set m9_offset 2.7
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3             ;# kohm/um, from the extraction rules; the platform leaves M8 and M9 at zero
+set m9_resistance 8.9e-3
+set supply_volts 0.7
+set bump_pitch 40.0                  ;# VDD and VSS bumps alternate on this pitch
+set bump_size 16.0
+set power_total_mw 90.0
+set power_macro_mw {fakeram_256x64 3.0 fakeregfile_64x64 2.0}
+
+# PLACEMENT
+set place_density 0.66
+set place_max_utilization 0.75
+set routing_layers M2-M7
+set clock_wire_layer M5
+set sdc_file constraints/func.sdc
+
+# TRIALS
+if {[info exists ::env(SETTINGS_EXTRA)]} {
+  source $::env(SETTINGS_EXTRA)
+}
