@@ -1,0 +1,188 @@
+=============
+Design review
+=============
+
+The plan was reviewed from the statement of work and the plan alone. Each
+finding below was shown with a failing case, and the plan was fixed before
+design work. A second round, on the interfaces between the units, added the
+cases S1 to S4. Tests are named by what they do; the testbench keeps one run
+or directed case for each. Nothing here is marked covered until that test
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR1
+     - All four ports return beat 0 of a fill in the same cycle. Lanes 0 to 3
+       take 4 writes where 16 arrive, and the next beats overwrite the beat
+       registers, so check words are lost. Stalling E5 on every clash instead
+       costs about 30 per kcycle.
+     - serious
+     - Read data is credit-based (chN_rd_credit, 4 beats per port at reset)
+       with a 4-beat read FIFO per port. The E5 word write has priority on
+       its lane, and fills drain into free lane groups with the written bits
+       of the same cycle as mask.
+     - Directed run with all four ports returning beat 0 in one cycle and
+       beat 1 in the next, and with two ports one cycle apart, every word
+       scored. Workload at round trips 100 to 107. Fill-lane conflict in
+       pipeline.m.
+   * - DR2
+     - A slot is freed, or finishes its write-back, between a request's match
+       in E4 and its attach in E5. A write to another word merges after the
+       write-back data left and never reaches memory, and a read attaches to
+       a freed slot and never answers.
+     - serious
+     - No free while a request in E4 or E5 matched the slot. A write into a
+       slot that is writing back sets dirty again. Free needs not dirty and
+       no waiting read, and waiting reads are served by level.
+     - Directed sweep sending a write, and separately a read, to another
+       word of the line in every cycle from two before the fill to three
+       after the free, then reading it back through a new fetch. pipeline.m
+       fails without each of these rules.
+   * - DR3
+     - A remap miss replays only the missing request. The request held in E1
+       compares the macro outputs of the replayed set and can hit falsely on
+       another page's entry (DPN 0x1000 then 0x1004), so its check word goes
+       to the wrong check page.
+     - serious
+     - A miss squashes E0 and E1, and all replay in order from E1.
+     - Directed run with a cold set: two requests back to back to pages of
+       one bank and tag in adjacent sets, channel address and check word of
+       the second checked. pipeline.m has one set and does not show this
+       case.
+   * - DR4
+     - A blocking remap miss costs about 110 cycles each time a sequential
+       stream enters a new page (every 512 requests), about 823 per kcycle
+       at a round trip of 100.
+     - serious
+     - Next-page prefetch with id 65 in a stolen E1 cycle. The workload
+       crosses cold pages.
+     - Workload over cold pages, and a run at round trip 400, each at 990 or
+       more.
+   * - DR5
+     - With rsp_ready behind a port flop, the engine repeats a response or
+       must drop rsp_valid every other cycle, halving read streams.
+     - serious
+     - rsp_ready drives the response register's load enable through one mux
+       level, in 486 ps.
+     - All-read sequential run with rsp_ready always high and with random
+       rsp_ready. The scoreboard rejects duplicate tags and a valid withdrawn
+       before its transfer, and the rate is 990 or more with ready high.
+   * - DR6
+     - Regional gate enables have no reset term. Flops with synchronous reset
+       in a sleeping region get no edge during reset and keep unknown or
+       stale handshake state, and the ring crossing can deadlock after reset.
+     - serious
+     - Each enable's input is the OR of the region's synchronized reset, busy
+       flags and wake inputs. The reset minimum lengths include the two
+       enable cycles.
+     - Four-state reset simulation from all unknown, no control output
+       unknown after reset. Reset at minimum length from a random start with
+       every region asleep.
+   * - DR7
+     - The core-side synchronizer of the ring handshake is clocked by the
+       control region's own gate, so a ring command to an idle engine never
+       wakes control and every later command is blocked.
+     - serious
+     - The synchronizer sits on the ungated leaf at the control tap, and its
+       output wakes control.
+     - Idle the engine for 100 cycles, then send a MIGRATE. It must reach
+       the lock table within 1 clk_ring cycle plus 6 clk_core cycles, idle
+       and under traffic.
+   * - DR8
+     - A core reset alone, shorter than the channel round trip, lets old
+       fills with reused ids land in new slots, and the credit counters
+       restart while the schedulers still hold old commands.
+     - serious
+     - The channel schedulers are reset with core_rst_n (integration notes).
+       The engine ignores read data and credit pulses in reset.
+     - Core reset at minimum length with 40 fetches outstanding and the
+       channel model reset with it, a request in the first cycle after
+       release, scored. The channel model asserts that its queues never
+       overflow.
+   * - DR9
+     - A ring reset alone clears registers the core still uses (table base
+       and group, queued migrations), so later misses read the table at base
+       0 and may corrupt check lines.
+     - serious
+     - Those registers and the accepted commands live on the core side and
+       are cleared only by a core reset. A ring reset clears only the
+       forwarder, the packet assembler and its half of the handshake.
+     - Ring reset alone in mid-traffic with forced remap misses, one
+       migration copying and two queued. Scoreboard and lock table checked,
+       and any access to the table line at base 0 flagged.
+   * - DR10
+     - The remap macros do not fit the west third: a row of four with pin
+       channels is about 87 um wide, and the regions overlap the tracker and
+       control.
+     - serious
+     - Floorplan redrawn: lookup x 0 to 90 um, tracker x 90 to 148 above a
+       control band (y 0 to 36), buffer x 148 to 203. The floorplan script
+       checks each region's synthesized area against its box.
+     - Floorplan script and the floorplan check in CI: each macro inside its
+       region, each region's cell area within its box at the target density.
+   * - DR11
+     - The flop count was understated at 14,000. The lookup's own state needs
+       about 4,000 flops and the read FIFOs add 4,096.
+     - minor
+     - Budgets restated: about 22,300 flops and 14,200 um2 of cells, outline
+       about 203 x 170 um.
+     - Trial synthesis report of flops and area per unit against the budget
+       table of the specification.
+   * - DR12
+     - Channel outputs are said to miss 425 ps by 21 to 74 ps, counting the
+       launch clock latency and clock-to-output against the budget.
+     - rejected
+     - Port budgets count from the mean clock arrival at the port registers,
+       so the launch latency cancels. Clock-to-output, output buffer, wire
+       and about 35 ps of derate fit in 401 ps, with port registers within
+       about 40 ps of the mean arrival.
+     - Routed slack on the ch*_cmd_* and ch*_wr_* outputs at SS in func mode,
+       and the port register check of sign-off.
+   * - S1
+     - A request stalled on a page lock continues from E2 with the macro
+       output it read before the migration rewrote the entry, and uses the
+       old check page.
+     - serious
+     - When the lock stall ends, the stalled request and those behind it
+       replay from E1. The lock stall has priority over a miss.
+     - Directed run with a request held in E2 and another in E1 while the
+       cache update and the unlock happen, both scored against the new
+       mapping. pipeline.m fails without the replay.
+   * - S2
+     - The remap macros hold random data after power-up, and entries of the
+       old table stay cached after TABLE_BASE or TABLE_GROUP changes, so a
+       request can hit on a stale or random entry.
+     - serious
+     - The lookup sweeps all 256 rows of the eight macros to invalid after
+       every core reset and every table change, with req_ready low.
+     - Run from a random start: req_ready must stay low through the sweep
+       (within 300 cycles after reset), and the first requests miss. Table
+       base change between two traffic phases, scored.
+   * - S3
+     - A demand miss for a page whose prefetch is outstanding installs the
+       page in one way, and the prefetch installs it again in the other.
+       After a migration rewrites one way, the other still holds the old
+       mapping.
+     - serious
+     - A demand miss waits for an outstanding prefetch of its page, and
+       every install overwrites a way that already holds the same tag.
+     - Directed run: request page P + 1 while its prefetch is outstanding,
+       then migrate P + 1 and read it back.
+   * - S4
+     - A core reset alone while the ring side holds a command: after the
+       reset the core sees the ring toggle differ from its own and runs the
+       command again.
+     - serious
+     - The ring side sees the core reset through its own synchronizer,
+       clears its toggle and answers 0x03. core_rst_n must last 50 clk_core
+       cycles so that the cleared toggle reaches the core first.
+     - Core reset at minimum length in every ring cycle of a WRITE_REG and a
+       MIGRATE transfer. The register and the lock table must show at most
+       one execution, and the status must match it.

@@ -1,0 +1,181 @@
+=======================
+vet_engine: integration
+=======================
+
+One ``vet_engine`` serves one HBM channel, so a GPU with eight stacks of
+sixteen channels carries 128 of them. Each engine sits between its channel's
+request queue (west edge) and the four channel schedulers of its stack (east
+edge), and hangs on the register ring (south edge). The block is one hard
+macro in ASAP7 with M1 to M7 for signals and M8 and M9 for power. This note
+lists what the chip team must provide and what it receives. The port-level
+protocol is in the interface document (vet_engine: ports, protocol,
+registers).
+
+
+Clocks
+======
+
+=========  ==========================  =========================================
+Clock      Enters                      Requirement
+=========  ==========================  =========================================
+clk_core   southwest corner pin        851 ps from the controller's clock spine.
+                                       Its insertion delay inside the block is
+                                       at most 380 ps at flops and macros, with
+                                       60 ps skew. Port budgets count from the
+                                       block's mean internal arrival.
+clk_ring   south edge                  10 ns, asynchronous to clk_core, the
+                                       same clock for every engine on one ring
+clk_scan   south edge                  10 ns, used only with scan_mode = 1
+=========  ==========================  =========================================
+
+clk_core and clk_ring must both run during either reset, because the block's
+flops have synchronous reset only.
+
+The block's timing assumes, at every port, a BUFx4 (LVT) driver and a 6 fF
+load. Request and response ports have 340 ps of external delay on clk_core,
+channel ports 425 ps, and ring ports 4 ns on clk_ring. The chip must meet the
+rest of each cycle outside the block.
+
+
+Resets
+======
+
+=============  ================================  ===============================
+Reset          Minimum low time                  Shared with
+=============  ================================  ===============================
+core_rst_n     50 clk_core cycles (42.6 ns)      the controller's core reset
+                                                 domain, including the four
+                                                 channel schedulers
+ring_rst_n     3 clk_ring cycles (30 ns)         every engine on the ring
+=============  ================================  ===============================
+
+Both are asserted asynchronously and synchronized inside. The derivation is in
+the interface document, section Resets.
+
+* The channel schedulers must be reset with core_rst_n. After a core reset the
+  engine starts with full command (16) and write-beat (32) credits and assumes
+  4 read-beat credits granted, so the schedulers must hold no command, write
+  beat or read beat from before the reset.
+* A ring reset must fall between packets, and the host must send no byte
+  during it. Bytes inside the forwarders are lost, and every engine forgets
+  its ring address.
+* A ring reset alone leaves registers, migrations and traffic running. A core
+  reset alone keeps the ring forwarding.
+
+
+Channel schedulers
+==================
+
+Each port N connects to the scheduler of channel group N of the stack. The
+scheduler must:
+
+* keep commands to one address in the order received, so that a read after a
+  write to the same address returns the written data, even when the write's
+  beats arrive after the read command,
+* return a command credit (chN_cmd_credit) when a command leaves its command
+  queue, and a write-beat credit (chN_wr_credit) when a write beat leaves its
+  write buffer, never more than were spent. The engine starts with 16 and 32,
+  the depths the scheduler must provide,
+* send a read beat only while it holds a read-beat credit. It holds 4 at the
+  end of every core reset and gets one more for every cycle with
+  chN_rd_credit high,
+* return beat 0 and then beat 1 of a read with the command's id, and finish
+  one line before starting another on the same port,
+* accept the write beats of a write at any time after its command.
+
+Commands to different addresses may complete in any order. The engine never
+has two reads with one id outstanding.
+
+
+Register ring
+=============
+
+The ring is a chain: ring_out_valid and ring_out_data of one engine drive
+ring_in_valid and ring_in_data of the next, and the host closes the loop.
+Each engine adds 16 clk_ring cycles, so a ring of 128 engines takes 2,048
+cycles (20.5 us) plus the host's own delay for a packet to come back.
+
+After every ring reset the host sends one ENUMERATE packet with byte 1 = 0.
+Each engine takes the address it receives and passes on the next, so the
+engines are numbered 0 to 127 in chain order, and the packet returns with byte
+1 = 128. Addresses are 8 bits, so one ring holds at most 256 engines.
+
+Before traffic, software writes TABLE_BASE and TABLE_GROUP of each engine and
+fills its remap table in memory. An entry is mapped when bit 63 is set and
+bits 56:34 hold DPN[32:10]. Requests to pages without a mapped entry read 0,
+their writes are dropped, and STATUS[31:16] counts them. TABLE_BASE and
+TABLE_GROUP must change only while the engine has no request outstanding and
+an empty lock table. A migration's target check page must not be in use by
+another page, since the engine does not check it.
+
+
+Scan and test
+=============
+
+=========  ======================================================================
+Port       Use
+=========  ======================================================================
+scan_mode  Static. 1 selects clk_scan on both clock trees. 0 in functional mode.
+scan_en    1 shifts all 16 chains and opens every clock gate
+scan_in    16 chain inputs: 0 to 14 on clk_core flops, 15 on the ring domain
+scan_out   16 chain outputs. Each SDFHx flop has only QN, so the data invert
+           at every stage and the pattern tool must follow each chain's parity.
+=========  ======================================================================
+
+Two modes are timed: func (scan_mode = 0, scan_en = 0) and shift (scan_mode =
+1, scan_en = 1). Capture (scan_mode = 1, scan_en = 0, clk_scan) is not a timed
+mode. Its paths are the functional ones at a 10 ns period, and the paths
+between the clk_core and clk_ring domains, asynchronous in function, are not
+timed for capture.
+
+
+Physical
+========
+
+The block is an east-west rectangle of about 1.2:1, fixed at RTL freeze. The
+trial floorplan has a die of 227.124 x 189.810 um. Pins sit on the edges
+below, in the order of the interface document:
+
+========  ======================================================================
+Edge      Pins
+========  ======================================================================
+west      req_*, rsp_*
+east      ch0_* (north) to ch3_* (south), about 42 um each, on M4 and M6
+south     ring_*, scan_*, clk_ring, clk_scan, core_rst_n, ring_rst_n
+corner    clk_core at the southwest corner
+========  ======================================================================
+
+The supply pins are the M8 and M9 straps. The block keeps its static IR drop
+within 3% per rail at its own power (about 90 mW at full rate, an estimate).
+The chip's grid adds its own drop, so the chip must keep that share of the
+budget to itself.
+
+
+Hand-off views
+==============
+
+The top-level Makefile builds each view from the routed database, so every
+view comes from one checkout:
+
+========  ======================================================================
+View      Content
+========  ======================================================================
+GDS       Layout of the block, merged with the standard cells. The 16 SRAM
+          macros are black boxes.
+LEF       Abstract: outline, pins with layers and positions, blockages, and the
+          M8 and M9 supply pins
+Liberty   Timing model of the block at SS (0.63 V, 100 C) and FF, func mode
+Netlist   Gate-level Verilog after routing, with the macro instances
+SPEF      Parasitics of the routed block
+SDC       The block's constraints by mode (func, shift): clocks, port delays,
+          driver and load
+========  ======================================================================
+
+The SRAMs are the kit's fakeram_256x64 (remap cache, eight) and
+fakeregfile_64x64 (check-line buffer, eight). They have LEF, Liberty and
+Verilog models but no GDS, so the block's GDS holds only references to them.
+DRC and LVS of the block treat them as black boxes, and the chip team must
+replace them with real macros of the same footprint and pins before tape-out.
+Their timing and power come from typical-only models, so every figure that
+rests on them (the remap read path, macro power and the IR drop) is an
+estimate.
