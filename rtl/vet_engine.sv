@@ -12,7 +12,9 @@ module vet_engine #(
   // SCAN AND TEST
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [15:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,        // chains are stitched after placement
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out,
 
   // REQUEST
@@ -107,7 +109,9 @@ module vet_engine #(
   logic       ring_reset;
   logic [3:0] region_busy;      // lookup, tracker, buffer, control
   logic [3:0] region_wake;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] region_on;        // enable flop outputs: the gate passes the next edge
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0] cfg_idle_cycles;
 
   vet_clocking u_clocking (

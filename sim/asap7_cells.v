@@ -1,4 +1,5 @@
 // Behavioral models of the kit cells that the RTL instantiates, for the project's own simulations.
+/* verilator lint_off DECLFILENAME */
 module ICGx4_ASAP7_75t_L (
   input  CLK,
   input  ENA,
@@ -8,11 +9,14 @@ module ICGx4_ASAP7_75t_L (
 
   reg enable_latched;
 
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
       enable_latched = ENA | SE;
     end
   end
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 
