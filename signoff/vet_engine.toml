@@ -1,0 +1,33 @@
+include = "signoff/vet_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/vet_engine/synth/vet_engine.v"
+def = "build/vet_engine/final/vet_engine.def"
+gds = "build/vet_engine/final/vet_engine.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
