@@ -230,7 +230,10 @@ module vet_lookup
 
   assign squash = sweep_start | install_start | e2_miss | e2_lock;
 
-  assign issue_open = ~sweep_active & (install_state == INSTALL_IDLE)
+  // E1 may load in the write cycle of an install, because it reads the
+  // macros one cycle later, when the new entry is already in
+  assign issue_open = ~sweep_active
+      & ((install_state == INSTALL_IDLE) | (install_state == INSTALL_WRITE))
       & (demand_state == DEMAND_IDLE) & ~lock_wait & ~squash;
   assign e1_load = (~e1_valid | e1_move) & issue_open;
   assign probe_load = e1_load & (prefetch_state == PREFETCH_PROBE) & ~lt_any_copying;

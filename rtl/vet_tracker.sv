@@ -160,9 +160,10 @@ module vet_tracker
   logic [SLOTS-1:0]                  srv_pick_oh;
   logic [SLOT_W-1:0]                 srv_pick_id;
   logic                              srv_pick_valid;
-  logic                              srv_valid;
+  logic                              srv_valid;      // burst of one slot in progress
   logic [SLOTS-1:0]                  srv_oh;
   logic [SLOT_W-1:0]                 srv_id;
+  logic [7:0]                        srv_words;      // words of the burst not yet issued
   logic [2:0]                        srv_word;
   logic [7:0]                        srv_word_mask;
 
@@ -194,6 +195,7 @@ module vet_tracker
   logic                              e5_do_map;
   logic                              e5_is_read;
   logic                              e5_word_present;  // word in the buffer as of the E4 cycle
+  logic                              e5_answer;        // read answered in E5
   logic                              e5_serve;
   logic                              e5_wait;
   logic                              e5_zero;
@@ -216,8 +218,8 @@ module vet_tracker
   assign e5_zero = e5_go & e5_unmapped & e5_is_read;
   assign e5_write = e5_do_map & (e5_op == OP_WRITE);
   assign e5_copy = e5_do_map & (e5_op == OP_COPY);
-  assign e5_read_lane = e5_go & e5_attach & e5_is_read;
-  assign e5_rsp_claim = e5_go & e5_is_read & (e5_attach | e5_unmapped);
+  assign e5_rsp_claim = e5_go & e5_answer;
+  assign e5_read_lane = e5_rsp_claim & ~e5_unmapped;
 
   // FREE AND RETARGET
   // A slot matched by the request in E4 or E5 is kept, so the attach finds it unchanged
@@ -496,23 +498,44 @@ module vet_tracker
     end
   end
 
+  // A read that waits leaves the response cycle to the server
+  logic answer_advance;
+  logic answer_hold;
+
+  assign answer_advance = (e4_op == OP_READ) & (e4_unmapped | (e4_attach & present_advance));
+  assign answer_hold = e5_is_read & (e5_unmapped | present_hold);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e5_answer <= 1'b0;
+    end else begin
+      e5_answer <= e5_stall ? answer_hold : (e4_valid & answer_advance);
+    end
+  end
+
   // WAITING READ SERVER
-  // Three stages: the lowest slot with a servable waiting read, then its lowest
-  // such word, then the buffer read. The two pick registers add two cycles over
-  // a read answered in E5.
+  // The slot pick feeds a burst register that holds every servable word of
+  // one slot and issues one a cycle. The pick holds its slot until the burst
+  // takes it and leaves out both registered slots, so the next burst follows
+  // the last word without a gap. Words that become ready during a burst wait
+  // for the slot to be picked again.
   logic [SLOTS-1:0]  srv_pick_next_oh;
   logic [SLOT_W-1:0] srv_pick_next_id;
   logic              srv_pick_next_any;
   logic              srv_go;
   logic              srv_load;
-  logic [7:0]        srv_words;
-  logic [7:0]        srv_word_oh;
-  logic [2:0]        srv_word_next;
-  logic              srv_word_any;
+  logic [7:0]        srv_load_words;
+  logic [7:0]        srv_load_oh;
+  logic [2:0]        srv_load_word;
+  logic              srv_load_any;
+  logic [7:0]        srv_rest;
+  logic [7:0]        srv_rest_oh;
+  logic [2:0]        srv_rest_word;
+  logic              srv_rest_any;
   logic [TAG_W-1:0]  srv_tag;
 
   vet_tracker_pick #(.WIDTH(SLOTS)) u_server_slot (
-    .request (slot_has_ready),
+    .request (slot_has_ready & ~srv_oh & ~srv_pick_oh),
     .grant   (srv_pick_next_oh),
     .index   (srv_pick_next_id),
     .any     (srv_pick_next_any)
@@ -522,42 +545,52 @@ module vet_tracker
     if (reset) begin
       srv_pick_valid <= 1'b0;
       srv_pick_oh <= '0;
-    end else begin
+    end else if (srv_load | ~srv_pick_valid) begin
       srv_pick_valid <= srv_pick_next_any;
       srv_pick_oh <= srv_pick_next_oh;
     end
   end
 
   always_ff @(posedge clk) begin
-    srv_pick_id <= srv_pick_next_id;
+    if (srv_load | ~srv_pick_valid) begin
+      srv_pick_id <= srv_pick_next_id;
+    end
   end
+
+  // Burst start
+  always_comb begin
+    srv_load_words = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      srv_load_words = srv_load_words | (slot_ready_words[s] & {8{srv_pick_oh[s]}});
+    end
+  end
+
+  vet_tracker_pick #(.WIDTH(8)) u_server_first (
+    .request (srv_load_words),
+    .grant   (srv_load_oh),
+    .index   (srv_load_word),
+    .any     (srv_load_any)
+  );
+
+  // Next word of the burst
+  assign srv_rest = srv_words & ~srv_word_mask;
+
+  vet_tracker_pick #(.WIDTH(8)) u_server_next (
+    .request (srv_rest),
+    .grant   (srv_rest_oh),
+    .index   (srv_rest_word),
+    .any     (srv_rest_any)
+  );
 
   assign srv_go = srv_valid & ~e5_rsp_claim & (credits != 5'd0);
-  assign srv_load = ~srv_valid | srv_go;
-
-  always_comb begin
-    srv_words = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      srv_words = srv_words | (slot_ready_words[s] & {8{srv_pick_oh[s]}});
-    end
-    if (srv_go & |(srv_pick_oh & srv_oh)) begin
-      srv_words = srv_words & ~srv_word_mask;
-    end
-  end
-
-  vet_tracker_pick #(.WIDTH(8)) u_server_word (
-    .request (srv_words),
-    .grant   (srv_word_oh),
-    .index   (srv_word_next),
-    .any     (srv_word_any)
-  );
+  assign srv_load = ~srv_valid | (srv_go & ~srv_rest_any);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       srv_valid <= 1'b0;
       srv_oh <= '0;
     end else if (srv_load) begin
-      srv_valid <= srv_pick_valid & srv_word_any;
+      srv_valid <= srv_pick_valid & srv_load_any;
       srv_oh <= srv_pick_oh;
     end
   end
@@ -565,8 +598,13 @@ module vet_tracker
   always_ff @(posedge clk) begin
     if (srv_load) begin
       srv_id <= srv_pick_id;
-      srv_word <= srv_word_next;
-      srv_word_mask <= srv_word_oh;
+      srv_words <= srv_load_words;
+      srv_word <= srv_load_word;
+      srv_word_mask <= srv_load_oh;
+    end else if (srv_go) begin
+      srv_words <= srv_rest;
+      srv_word <= srv_rest_word;
+      srv_word_mask <= srv_rest_oh;
     end
   end
 
