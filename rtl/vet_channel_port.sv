@@ -304,19 +304,41 @@ module vet_channel_port
     return (pointer == RING_PTR_W'(RING_BEATS - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // Three entries sit behind a two-bit pointer. They are indexed only by
+  // in-range constants, so the unused pointer value reads entry 0 in the RTL
+  // and the netlist alike.
+  logic [ID_W-1:0]   ring_head_id;
+  logic              ring_head_beat;
+  logic [BEAT_W-1:0] ring_head_data;
+
   always_ff @(posedge clk) begin
-    if (ring_push) begin
-      ring_id[ring_tail] <= rd_id_q;
-      ring_beat[ring_tail] <= beat_parity;
-      ring_data[ring_tail] <= rd_data_q;
+    for (int i = 0; i < RING_BEATS; i++) begin
+      if (ring_push && (ring_tail == RING_PTR_W'(i))) begin
+        ring_id[i] <= rd_id_q;
+        ring_beat[i] <= beat_parity;
+        ring_data[i] <= rd_data_q;
+      end
+    end
+  end
+
+  always_comb begin
+    ring_head_id = ring_id[0];
+    ring_head_beat = ring_beat[0];
+    ring_head_data = ring_data[0];
+    for (int i = 1; i < RING_BEATS; i++) begin
+      if (ring_head == RING_PTR_W'(i)) begin
+        ring_head_id = ring_id[i];
+        ring_head_beat = ring_beat[i];
+        ring_head_data = ring_data[i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_from_ring) begin
-      head_id <= ring_id[ring_head];
-      head_beat <= ring_beat[ring_head];
-      head_data <= ring_data[ring_head];
+      head_id <= ring_head_id;
+      head_beat <= ring_head_beat;
+      head_data <= ring_head_data;
     end else if (head_from_pin) begin
       head_id <= rd_id_q;
       head_beat <= beat_parity;
