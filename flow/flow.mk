@@ -84,3 +84,76 @@ check_floorplan: $(PLACE_DIR)/$(TOP).odb
 	  --settings $(PD_SETTINGS) --chains $(PLACE_DIR)/scan_chains.txt
 
 FORCE:
+
+# CLOCK TREE, ROUTING AND FINAL STAGES
+CTS_DIR := $(BUILD_DIR)/cts
+ROUTE_DIR := $(BUILD_DIR)/route
+FINAL_DIR := $(BUILD_DIR)/final
+GDS_ALLOW_EMPTY := fake.*
+
+.PHONY: cts route final check_clock
+
+# CLOCK TREE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(TOP).odb FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(PLACE_DIR)/inputs.sha256 flow/cts.tcl $(SDC_FUNC); \
+	   $(call settings_of,DESIGN AND KIT|PINS|PLACEMENT|CLOCK TREE|TRIALS); } > $@.new
+	$(refresh_stamp)
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha256
+	$(call run_stage,INPUT=$(PLACE_DIR)/$(TOP).odb,flow/cts.tcl)
+	@grep -h '^TRUNK .*\(gate clock\|hub clock\)\|^TRUNK [a-z_]* *mean sink' $(CTS_DIR)/cts.log
+	@grep -h -A3 '^TIMING repaired' $(CTS_DIR)/cts.log
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+# ROUTING
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).odb FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(CTS_DIR)/inputs.sha256 flow/route.tcl $(SDC_FUNC); \
+	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|TRIALS); } > $@.new
+	$(refresh_stamp)
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha256
+	$(call run_stage,INPUT=$(CTS_DIR)/$(TOP).odb,flow/route.tcl)
+	@grep -h -A3 '^TIMING' $(ROUTE_DIR)/route.log
+	@grep -h 'GRT-9010\|violations are left\|Number of violations' $(ROUTE_DIR)/route.log | tail -n 2
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+# FINAL
+# Layout, netlist and SPEF, then a clock report for each mode, then the GDS,
+# which KLayout merges with the kit's cells; the SRAM macros have no layout
+# in the kit and stay empty, as GDS_ALLOW_EMPTY lets them
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ROUTE_DIR)/inputs.sha256 flow/final.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+	   $(call settings_of,DESIGN AND KIT|PINS|PLACEMENT|CLOCK TREE|FINAL|TRIALS); \
+	   echo "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"; } > $@.new
+	$(refresh_stamp)
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
+	$(call run_stage,INPUT=$(ROUTE_DIR)/$(TOP).odb,flow/final.tcl)
+	@for mode in func shift; do \
+	  RESULTS=$(@D) MODE=$$mode $(PNR) -threads $(PNR_THREADS) -exit flow/clock_report.tcl \
+	    > $(@D)/clock_$$mode.log 2>&1 || { tail -n 30 $(@D)/clock_$$mode.log; exit 1; }; \
+	done
+	@grep -h -A8 '^TIMING' $(FINAL_DIR)/final.log
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	  -rd in_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -h 'ERROR\|WARNING\|GDS_ALLOW_EMPTY' $(FINAL_DIR)/gds.log | sort | uniq -c
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+# CHECK OF THE CLOCK TREE
+check_clock: $(FINAL_DIR)/$(TOP).odb
+	python3 scripts/check_clock.py --reports $(FINAL_DIR) --plan doc/trunk_plan.rst

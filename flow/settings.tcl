@@ -96,6 +96,45 @@ set routing_layers M2-M7
 set clock_wire_layer M5
 set sdc_file constraints/func.sdc
 
+# CLOCK TREE
+set fast_libs [list \
+  $lib_dir/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+  $lib_dir/fakeram_256x64.lib \
+  $lib_dir/fakeregfile_64x64.lib]
+set other_clock_pins {clk_ring}
+set gate_master_pattern ICG*
+set gate_region_pattern {u_gate_([a-z]+)}
+set trunk_layers M6-M7
+set trunk_width_factor *2
+set trunk_spacing_factor *2
+set trunk_stage_cells {INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L}
+set branch_cell INVx13_ASAP7_75t_L
+set free_leaf_cell BUFx4f_ASAP7_75t_L
+set pad_cell BUFx4f_ASAP7_75t_L
+set pad_step 20.0                    ;# ps, first guess of one pad buffer at SS
+set pad_limit 16
+set balance_sample 200               ;# sinks timed for a group's mean arrival
+set leaf_max_skew 25
+set leaf_cluster_size 64
+set leaf_cluster_diameter 60          ;# um
+set setup_margin 0
+set hold_margin 15                   ;# ps, the routed fast corner read 8 ps less than global routes
+
+# ROUTING
+set route_adjustment 0.25            ;# share of each layer's tracks held back in global routing
+set route_congestion_iterations 100
+set route_iterations 64
+set route_time_limit 3600            ;# s of wall time for detailed routing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# FINAL
+set corners {slow fast}
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+
 # TRIALS
 if {[info exists ::env(SETTINGS_EXTRA)]} {
   source $::env(SETTINGS_EXTRA)

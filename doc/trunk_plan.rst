@@ -1,0 +1,165 @@
+============================
+vet_engine: clock trunk plan
+============================
+
+clk_core enters the engine at the southwest corner, 4 um east of the core's
+lower left corner on M7, and passes the scan clock mux (u_clocking.u_core_mux,
+an AO22x2) before it reaches any register. About 27,000 flops and the 16 SRAM
+macros sit behind four regional clock gates (ICGx4, one each for the lookup,
+tracker, buffer and control regions), and 32 flops stay ungated. This note
+derives the arrival at the hub, at each gate and at the sinks, which
+``scripts/check_clock.py`` holds the routed design to. The limits come from the
+plan, section "Trunk and regional gates".
+
+Topology
+--------
+
+The tree is built by ``flow/cts.tcl``, which finds the mux, the gates and the
+gates' enable flops by tracing the netlist, so it does not depend on instance
+names beyond the gates' region suffix.
+
+- The mux is placed at the clock pin, on the lowest row.
+- Three INVx13 inverters carry the clock north along the west edge and then
+  east to the hub. They stand at 0, 1/3 and 2/3 of the 199 um path, so each
+  drives about 66 um of wire.
+- The hub is the middle of the core (111.9, 93.6 um at the current outline).
+  Each region has its own INVx13 there, which drives the wire (the arm) to that
+  region's gate. Three trunk inverters and one branch inverter keep the
+  polarity.
+- A region's tap is the centre of the clock pins behind its gate. The gate is
+  placed at the tap, with its enable flop and that flop's inverter beside it.
+- Each tap also has a BUFx4f on the same arm, which drives the ungated flops
+  nearest to that tap, the region's enable flop among them. These are the
+  free leaves.
+- Below each gate and each free leaf the tree builder makes a leaf tree, with
+  its wire estimated on M5 and a skew bound of 25 ps.
+- The SRAM clock pins are taken off the gated nets before the tree is built,
+  because the tree builder would give them a tree of their own. Afterwards each
+  macro is driven by a copy of the leaf buffer nearest to its pins, placed at
+  the pins and fed from the level above that buffer's own input, since the
+  copy's wire back to that level costs about a leaf stage.
+- Regions whose leaf tree comes out shallower (control has three levels and
+  492 sinks), and the free leaves, get BUFx4f cells right behind their gate or
+  leaf buffer until their mean sink arrival is within half a cell of the
+  latest region. A macro that is early gets further copies of its own buffer
+  in front of it, which step by about 16 ps where a BUFx4f would step by 40 ps.
+
+The trunk uses inverters because an ASAP7 buffer at SS costs about 30 ps even
+unloaded, against 15 to 25 ps for an INVx13 stage.
+
+Arms are not padded. They differ only in upper-metal wire (31 to 95 um), about
+13 ps from the shortest to the longest, which the leaf balance takes up.
+
+Layers and wire
+---------------
+
+The trunk and arm nets carry a non-default rule (clock_trunk) at twice the
+width and twice the spacing, and are held to M6 and M7 by the clock layer
+range. The router keeps these wires at the layer's least width, because the
+vias under them would have to be as wide as the metal, so the rule buys no
+lower resistance. The plan therefore takes the resistance and capacitance that
+the extraction rules give for the routed trunk wire, vias included. Leaf nets
+are estimated on M5 and take the platform's M5 values.
+
+========  ===================  ===============
+Net       Resistance (ohm/um)  Capacitance
+                               (fF/um)
+========  ===================  ===============
+trunk     15                   0.126
+leaf      19.3                 0.172
+========  ===================  ===============
+
+A wire of resistance R and capacitance C that drives a load C_L adds
+0.69 R C_L + 0.38 R C, and its slew grows by ln 9 times its Elmore delay,
+added in quadrature to the driver's.
+
+Stage delays
+------------
+
+Cell delays are read from the LVT Liberty tables as the mean of rise and fall,
+at the load given and at the slew that the stage before delivers. The SDC's
+BUFx4 driving cell counts only its delay above the unloaded one, as the timer
+takes it.
+
+===================================  ==========  =========  =========  =========
+Stage                                Load (fF)   SS cell    FF cell    Wire
+===================================  ==========  =========  =========  =========
+port driver, above unloaded          6.9         10.5       5.1        0.2
+clock mux AO22x2                     7.6         45.9       23.3       0.2
+trunk inverter 1, 66 um              15.6        18.2       9.0        8.1
+trunk inverter 2, 66 um              15.6        16.8       9.6        8.1
+trunk inverter 3, 66 um to the hub   37.1        26.2       15.2       22.9
+branch inverter, 31 um arm           6.6         16.0       9.5        1.5
+branch inverter, 90 um arm           14.0        21.3       12.4       8.3
+branch inverter, 91 um arm           14.1        21.4       12.5       8.5
+branch inverter, 95 um arm           14.6        21.8       12.7       9.1
+===================================  ==========  =========  =========  =========
+
+Times are in ps. This gives 157.2 ps at the hub at SS and 101.8 ps at FF.
+
+Each leaf tree is taken as the tree builder makes it: a buffer beside the gate,
+then levels of 3 to 12 buffers, and leaves of about 45 flops within a cluster
+of 60 um of wire. A level's path is taken as 1/2.5 of the one above, starting
+from 1/2.5 of the region's span, and its net as 0.8 of a path per load.
+
+========  ==========  =====  =============  ==========  ==========
+Region    Sinks       Span   Buffers per    Gate to     Gate to
+                      (um)   level          sinks, SS   sinks, FF
+========  ==========  =====  =============  ==========  ==========
+lookup    5,827       160    3, 4, 11       186.7       108.0
+tracker   11,532      140    4, 6, 11       191.2       109.2
+buffer    8,711       100    4, 4, 12       174.9       99.0
+control   492         45     2, 6           120.6       67.9
+========  ==========  =====  =============  ==========  ==========
+
+The lookup region comes out latest, at 186.8 + 186.7 = 373.5 ps at SS and
+230.5 ps at FF. The other regions and the free leaves are padded to it.
+
+The plan's first target of 110 ps at the hub is not reachable with this
+outline: the mux alone costs 46 ps at SS, and the hub is 199 um of wire from
+the pin. The first target of 330 ps mean is missed by about 44 ps for the same
+reason, and the limit of 380 ps on the latest sink leaves under 7 ps above the
+planned mean.
+
+Planned arrivals
+----------------
+
+Arm lengths run from the hub to each tap as placed on the current netlist
+(tracker 31 um, lookup 90 um, control 91 um, buffer 95 um).
+Times are in ps, midway between early and late.
+
+========  =========  =========  =========  =========
+region    gate SS    mean SS    gate FF    mean FF
+========  =========  =========  =========  =========
+lookup    186.8      373.5      122.5      230.5
+tracker   174.7      373.5      112.8      230.5
+buffer    188.1      373.5      123.6      230.5
+control   187.1      373.5      122.7      230.5
+========  =========  =========  =========  =========
+
+Limits
+------
+
+These are the plan's limits for every clk_core flop and macro. The check
+applies the first two in both modes and at both corners, and the third to the
+planned arrivals in the functional mode.
+
+==================  ==========
+limit               ps
+==================  ==========
+insertion delay     380
+skew                60
+plan tolerance      25
+==================  ==========
+
+Known weaknesses
+----------------
+
+- In shift mode the core tree is fed from clk_scan, whose pin stands on the
+  south edge about 100 um east of the mux. That wire adds about 45 ps to every
+  sink, so the insertion delay in shift mode exceeds 380 ps at SS although the
+  tree is the same.
+- The taps follow the placed cells. A new netlist moves them, and with them the
+  arm lengths above, by a few microns.
+- The balance of the leaf trees is done on estimated wire, so the routed means
+  can spread by 10 to 15 ps.

@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+set mode $::env(MODE)
+
+# READ
+define_corners {*}$corners
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/$design_name.odb
+set ::clock_tree_built 1
+source [dict get $mode_sdc $mode]
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $results/${design_name}_$corner.spef
+}
+set block [ord::get_db_block]
+
+# Arrival of the port's rising edge at a pin, midway between early and late,
+# in ps; behind an odd count of inverters that edge falls
+proc arrival {pin corner} {
+  set text [sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 [get_pins $pin]]]
+  foreach line [split $report "\n"] {
+    if {[regexp {\(\S+ \^\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $line -> rise_early rise_late fall_early fall_late]} {
+      if {[string is double -strict $rise_early]} {
+        return [format %.1f [expr {($rise_early + $rise_late) / 2.0}]]
+      }
+      if {[string is double -strict $fall_early]} {
+        return [format %.1f [expr {($fall_early + $fall_late) / 2.0}]]
+      }
+    }
+  }
+  error "no clock arrival at $pin in $corner"
+}
+
+# CLOCK TREE BELOW THE CORE MUX
+# Sinks are flop and macro clock pins; each is labelled with the gate above it,
+# or free where none is
+proc walk {net region} {
+  global gate_master_pattern gate_region_pattern
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[string match $gate_master_pattern [$master getName]]} {
+      regexp $gate_region_pattern [$inst getName] -> gate_region
+      lappend found [list gate $gate_region $pin]
+      set found [concat $found [walk [[$inst findITerm GCLK] getNet] $gate_region]]
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend found [list sink $region $pin]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [concat $found [walk [$output getNet] $region]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_net [[$block findBTerm $pin_clock] getNet]
+set mux [[lindex [$port_net getITerms] 0] getInst]
+foreach iterm [$mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tree [walk [$iterm getNet] free]
+  }
+}
+
+# REPORT
+foreach corner $corners {
+  set file [open $results/clock_${mode}_$corner.txt w]
+  puts $file "# mode $mode corner $corner, arrival in ps midway between early and late"
+  foreach item $tree {
+    lassign $item kind region pin
+    puts $file "$kind $region $pin [arrival $pin $corner]"
+  }
+  close $file
+  puts "CLOCK wrote $results/clock_${mode}_$corner.txt, [llength $tree] pins"
+}
