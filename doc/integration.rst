@@ -43,7 +43,7 @@ Resets
 =============  ================================  ===============================
 Reset          Minimum low time                  Shared with
 =============  ================================  ===============================
-core_rst_n     50 clk_core cycles (42.6 ns)      the controller's core reset
+core_rst_n     51 clk_core cycles (42.553 ns)    the controller's core reset
                                                  domain, including the four
                                                  channel schedulers
 ring_rst_n     3 clk_ring cycles (30 ns)         every engine on the ring

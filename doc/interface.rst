@@ -538,7 +538,7 @@ clk_core period (0.851 ns) and Tr the clk_ring period (10 ns).
 Reset             Must cover                                        Minimum low
 ================  ================================================  ===============
 core_rst_n        The ring side sees the core reset through its     4 Tr + 3 Tc,
-                  own two-flop synchronizer within 3 Tr and clears  42.6 ns, 50
+                  own two-flop synchronizer within 3 Tr and clears  42.553 ns, 51
                   its command toggle at the next ring edge (4 Tr).  clk_core cycles
                   That zero must reach the core synchronizer
                   before the core reset ends (1 Tc), so that no
@@ -561,8 +561,14 @@ core reset the ring answers 0x03 for 2 to 3 more clk_ring cycles, and the
 remap cache sweep keeps req_ready low for about 256 cycles. After a ring reset
 ring_out_valid stays low for 16 clk_ring cycles, because the bytes inside the
 forwarder are lost, and the engine is not enumerated. A request in the first
-cycle after a core reset is held by the requester and taken after the sweep. A
-ring byte in the first cycle after a ring reset is framed as byte 0.
+cycle after a core reset is held by the requester and taken after the sweep.
+
+The first ring byte taken after a ring reset is the one sampled at the third
+rising clk_ring edge after ring_rst_n rises (the synchronized reset is high at
+the first two). It is framed as byte 0, and bytes sampled earlier are dropped.
+If the rise of ring_rst_n misses the setup time of the first edge, everything
+moves one edge later, so a host that releases the reset asynchronously should
+present byte 0 no earlier than the fourth edge.
 
 Clock gating seen at the ports
 ==============================

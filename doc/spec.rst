@@ -11,8 +11,8 @@ their check word on the response port. Configuration and page migration arrive
 on a register ring on its own clock.
 
 We build the engine as one flat level, ``vet_engine``, in ASAP7 with clk_core
-at 851 ps. It holds about 80,000 synthesized cells at 64 tracker slots (an
-estimate, see Sizes and margins for the first trial) and 16 SRAM macros. We do not harden
+at 851 ps. It holds about 114,000 synthesized cells at 64 tracker slots (the
+first estimate was 80,000; see Sizes and margins) and 16 SRAM macros. We do not harden
 partitions. The whole engine fits one sign-off level, and its widest nets (the
 tracker broadcast and the channel data) would all cross partition edges.
 
@@ -281,7 +281,7 @@ so each clock must run during its reset.
   reset with core_rst_n. The engine ignores read data and credit pulses while
   in reset. No port accepts a transfer while the logic behind it is in reset.
 
-The minimum lengths (core_rst_n 4 Tr + 3 Tc, 42.6 ns or 50 clk_core cycles,
+The minimum lengths (core_rst_n 4 Tr + 3 Tc, 42.553 ns or 51 clk_core cycles,
 and ring_rst_n 3 Tr, 30 ns) and their derivation are in the interface
 document, section Resets.
 
@@ -394,11 +394,12 @@ The lock table holds the target group and CPN (68 bits an entry, where the
 plan counted 35), which adds about 1,050 flops to the lookup. The total stays
 near the plan's 22,000.
 
-The first trial netlist held 29,113 registers and 114,791 cells (run record
-"Floorplan, grid and placement on the first netlist"), well above this budget,
-with several units still being written. Which units exceed their rows is not
-known yet. The per-unit report of a synthesis of the complete RTL decides
-between correcting the budget and reducing TRACKER_SLOTS.
+The trial synthesis of the complete RTL (run record "Trial synthesis at 64
+tracker slots") held 26,972 registers, 23% above this budget. The tracker
+(per-word read tags alone take 5,120 flops), the channel ports (8,695 flops
+with their pin registers and write staging) and the lock table (2,230) hold
+most of the difference. We correct the flop budget to about 27,000 instead of
+shrinking the design, for the reason given under TRACKER_SLOTS.
 
 Cells and area
 --------------
@@ -419,10 +420,17 @@ line and the buffer holds 64 lines, so this architecture takes 16 to 64 slots.
 The statement of work allows up to 80 after trial synthesis, but a slot beyond
 64 could never hold data, so we do not use that range. If trial synthesis at
 64 slots lands far from 80,000 cells, the planned size is corrected instead.
-Sign-off fits this machine up to about 110,000 synthesized cells in one level.
-If a complete netlist lands above that, the statement of work lets
-TRACKER_SLOTS go below its range, and this document will record the size
-chosen and its trial figures.
+The trial synthesis at 64 slots gave 113,646 cells, 42% above the 80,000 of
+the first estimate. About 27,600 of them are inverters, because the only flops
+with a scan twin (DFFHQNx and SDFHx) have an inverted output alone. A trial at
+32 slots gave 89,172 cells. We keep 64 slots and correct the planned size to
+about 114,000 synthesized cells, because fewer slots cannot carry the
+specified workload. A sequential slot lives about one round trip plus ten
+cycles and serves 8 requests, so one request per cycle at a round trip of 400
+cycles needs about 410 / 8 = 52 slots, and 32 slots would give about 620
+requests per kcycle there. Sign-off fits this machine up to about 110,000
+synthesized cells in one level, so the whole sign-off run is made with fewer
+parallel jobs, and the layout must keep repair and hold buffers low.
 
 Port budgets
 ------------
