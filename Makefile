@@ -55,3 +55,55 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# CHECKS THAT SIGN-OFF DOES NOT MEASURE
+.PHONY: check-gating check-vt check-cases
+
+check-gating: $(SYNTH_NETLIST)
+	python3 scripts/check_gating.py --min-gated 90 $(SYNTH_NETLIST)
+
+check-vt: $(BUILD_DIR)/final/$(TOP).odb
+	python3 scripts/check_vt.py --max-slvt 28 $(BUILD_DIR)/final/$(TOP).def
+
+# Each own check must still fail on its bad input
+check-cases:
+	@for case in "check_gating.py --min-gated 90 tests/cases/gating_ungated.v" \
+	             "check_gating.py --min-gated 90 tests/cases/gating_unparsed.v" \
+	             "check_vt.py --max-slvt 28 tests/cases/vt_slvt.v" \
+	             "check_vt.py --max-slvt 28 tests/cases/vt_slvt.def" \
+	             "check_vt.py --max-slvt 28 tests/cases/vt_unparsed.def" \
+	             "check_clock.py --reports tests/cases/check_clock_bad --plan doc/trunk_plan.rst"; do \
+	  if python3 scripts/$$case > /dev/null 2>&1; then echo "FAIL: $$case passed"; exit 1; fi; \
+	  echo "caught: $$case"; \
+	done
+
+# SIGN-OFF STEPS
+SIGNOFF_CONFIG := signoff/vet_engine.toml
+SIGNOFF_OUT := build/signoff
+.PHONY: check-function check-early check-layout
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+check-early: $(BUILD_DIR)/place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
+
+check-layout: $(BUILD_DIR)/final/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only placement,macros,grid,routing,slack,electrical,sdc,constrained,exceptions \
+	  --out $(SIGNOFF_OUT)/layout
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so one landing shows all that is open
+CHECK_STEPS := check-function final check-early check_floorplan check-layout check-gating check-vt check_clock check-cases
+
+.PHONY: check
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "pass: $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

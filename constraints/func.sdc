@@ -85,8 +85,13 @@ set_max_delay 851 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # SCAN DATA
-# The chains are loaded and unloaded in shift mode only, where clk_scan times
-# them. In functional mode scan_en is low, so nothing on scan_in is captured
-# and scan_out is not observed.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry data in shift mode only, where clk_scan times them. In
+# functional mode scan_in reaches no capturing pin (scan_en is low) and
+# scan_out is not observed, but both stay constrained against clk_core with no
+# outside budget, so every port has a delay and the chain ends keep a hold check.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max 0 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
