@@ -57,7 +57,7 @@ Feed points
 
 Each rail is fed from bumps on a 40 um square pitch, with the VSS array offset by half a pitch in both directions. A bump is modelled as a 16 um pad: every M9 strap of its own rail that lies under the pad is fed at four points, 6 and 2 um above and below the bump centre. The feed points are written by ``flow/ir_estimate.tcl`` into ``ir/sources.txt`` of the placement stage, as ``NET M9 x y`` lines, which is the form sign-off takes as ``power.sources``.
 
-Bump centres at the current outline (core 224.964 x 187.650 um, die 227.124 x 189.810 um), in um:
+Bump centres, in um, are the same at the first outline (core 224.964 x 187.650 um) and at the current one (core 221.400 x 184.680 um, die 223.560 x 186.840 um):
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,8 @@ The drop was estimated on the placed design of the first synthesized netlist (pl
      - 14.6
      - 2.08
      - 2.5
+
+On the placement of the current netlist (``runs/floorplan_place.rst``, section "Clock pins, lane pairs and regions") the same method gave a worst drop of 7.3 mV (1.05%) on VDD and 10.6 mV (1.51%) on VSS. We have not traced why these are lower than on the first netlist, so the first figures are kept as the bound.
 
 These figures are estimates. They rest on an area-spread power, on the typical-only SRAM models and on layer resistances from the extraction rules, and the margin to 3% is small. If the routed workload power is higher or concentrated in the tracker, the M9 pitch can go down to 5.4 um or the bump pitch to 30 um.
 

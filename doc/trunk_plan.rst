@@ -4,7 +4,9 @@ vet_engine: clock trunk plan
 
 clk_core enters the engine at the southwest corner, 4 um east of the core's
 lower left corner on M7, and passes the scan clock mux (u_clocking.u_core_mux,
-an AO22x2) before it reaches any register. About 27,000 flops and the 16 SRAM
+an AO22x2) before it reaches any register. The other ports of that mux
+(clk_scan and scan_mode) stand 1 um and 2 um further east, so clk_scan reaches
+the mux over as short a wire as clk_core and both modes see the same tree. About 27,000 flops and the 16 SRAM
 macros sit behind four regional clock gates (ICGx4, one each for the lookup,
 tracker, buffer and control regions), and 32 flops stay ungated. This note
 derives the arrival at the hub, at each gate and at the sinks, which
@@ -40,9 +42,20 @@ names beyond the gates' region suffix.
   copy's wire back to that level costs about a leaf stage.
 - Regions whose leaf tree comes out shallower (control has three levels and
   492 sinks), and the free leaves, get BUFx4f cells right behind their gate or
-  leaf buffer until their mean sink arrival is within half a cell of the
-  latest region. A macro that is early gets further copies of its own buffer
-  in front of it, which step by about 16 ps where a BUFx4f would step by 40 ps.
+  leaf buffer. A macro that is early gets further copies of its own buffer in
+  front of it, which step by about 16 ps where a BUFx4f would step by 40 ps.
+  A group takes a pad only while the whole pad fits under a target 10 ps below
+  the latest region's estimated mean (``balance_offset``). The routed leaf
+  trees come out 10 to 25 ps earlier than their estimate, while the macros'
+  short wires route as estimated, so padding up to the estimated mean put the
+  latest macros over the insertion limit.
+- The ring tree (clk_ring, 400 flops) has its mux placed 2 um east of the core
+  mux and is padded behind it with BUFx4f cells. In shift mode clk_scan drives
+  both trees as one clock, so the ring's mean sink arrival is brought to the
+  core target in that mode: its functional target is the core target plus the
+  delay from the clk_ring pin to the ring mux, which only the functional mode
+  has. The two clocks are asynchronous in functional mode, where this costs
+  nothing but insertion delay on clk_ring.
 
 The trunk uses inverters because an ASAP7 buffer at SS costs about 30 ps even
 unloaded, against 15 to 25 ps for an INVx13 stage.
@@ -113,7 +126,9 @@ control   492         45     2, 6           120.6       67.9
 ========  ==========  =====  =============  ==========  ==========
 
 The lookup region comes out latest, at 186.8 + 186.7 = 373.5 ps at SS and
-230.5 ps at FF. The other regions and the free leaves are padded to it.
+230.5 ps at FF. The other regions, the free leaves and the macros are padded
+to 10 ps under it at SS, which is 363.5 ps, and to 224.3 ps at FF in the same
+proportion.
 
 The plan's first target of 110 ps at the hub is not reachable with this
 outline: the mux alone costs 46 ps at SS, and the hub is 199 um of wire from
@@ -124,17 +139,20 @@ planned mean.
 Planned arrivals
 ----------------
 
-Arm lengths run from the hub to each tap as placed on the current netlist
-(tracker 31 um, lookup 90 um, control 91 um, buffer 95 um).
+Arm lengths run from the hub to each tap as placed on the second netlist
+(tracker 31 um, lookup 90 um, control 91 um, buffer 95 um). On the netlist of
+the shift clock run the tracker tap moved next to the hub (9 um), and the
+others are 82 to 89 um away. The gate arrivals below are kept, since the
+routed ones stay within the tolerance.
 Times are in ps, midway between early and late.
 
 ========  =========  =========  =========  =========
 region    gate SS    mean SS    gate FF    mean FF
 ========  =========  =========  =========  =========
 lookup    186.8      373.5      122.5      230.5
-tracker   174.7      373.5      112.8      230.5
-buffer    188.1      373.5      123.6      230.5
-control   187.1      373.5      122.7      230.5
+tracker   174.7      363.5      112.8      224.3
+buffer    188.1      363.5      123.6      224.3
+control   187.1      363.5      122.7      224.3
 ========  =========  =========  =========  =========
 
 Limits
@@ -155,10 +173,12 @@ plan tolerance      25
 Known weaknesses
 ----------------
 
-- In shift mode the core tree is fed from clk_scan, whose pin stands on the
-  south edge about 100 um east of the mux. That wire adds about 45 ps to every
-  sink, so the insertion delay in shift mode exceeds 380 ps at SS although the
-  tree is the same.
+- The estimate of the leaf trees runs 10 to 25 ps late against the routed
+  design, and the model above follows the estimate. Routed region means
+  therefore sit 10 to 21 ps under the planned ones at SS, which the plan
+  tolerance still covers (``runs/cts_route.rst``).
+- The ring tree's balance rests on the estimated delay from the clk_ring pin
+  to its mux. The routed trees differ by about 15 ps at FF in shift mode.
 - The taps follow the placed cells. A new netlist moves them, and with them the
   arm lengths above, by a few microns.
 - The balance of the leaf trees is done on estimated wire, so the routed means

@@ -19,6 +19,18 @@ foreach corner $corners {
 }
 set block [ord::get_db_block]
 
+# TIMING OF THE MODE
+puts "TIMING $mode"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+foreach corner $corners {
+  puts "TIMING $mode $corner"
+  report_check_types -scenes $corner -max_delay -min_delay -digits 1
+}
+report_checks -path_delay min -scene fast -group_path_count 3 -format full_clock_expanded -digits 1
+
 # Arrival of the port's rising edge at a pin, midway between early and late,
 # in ps; behind an odd count of inverters that edge falls
 proc arrival {pin corner} {

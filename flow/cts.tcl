@@ -319,8 +319,16 @@ dict for {region gate} $gates {
   lappend leaf_nets [[output_net $gate] getName]
   lappend leaf_nets [[output_net [dict get $free_leaves $region]] getName]
 }
+# Their muxes stand beside the core mux, so that clk_scan reaches every mux
+# over the same short wire in shift mode
+set other_muxes [dict create]
+set other_inputs [dict create]
 foreach port $other_clock_pins {
-  set other_mux [[lindex [sinks_of [[$block findBTerm $port] getNet]] 0] getInst]
+  set input [lindex [sinks_of [[$block findBTerm $port] getNet]] 0]
+  set other_mux [$input getInst]
+  dict set other_muxes $port $other_mux
+  dict set other_inputs $port [pin_name $input]
+  put_cell $other_mux [expr {$mux_x + 2.0 * [dict size $other_muxes]}] $mux_y
   lappend leaf_nets [[output_net $other_mux] getName]
 }
 clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew $leaf_max_skew -no_gate_clones \
@@ -391,7 +399,14 @@ estimate_parasitics -placement
 # LEAF BALANCE
 # Regions with a shallower leaf tree, the free leaves and the macros get
 # buffers right behind their gate or leaf cell until their mean sink arrival
-# meets the latest region's
+# comes within one pad of balance_offset under the latest region's. The leaf
+# trees route 10 to 25 ps earlier than estimated and the macros' short wires
+# do not, so padding up to the estimated mean put the latest sinks over the
+# insertion limit.
+#
+# The other clock trees are padded behind their mux as well, because clk_scan
+# drives them and the core tree as one clock in shift mode. Their target is
+# moved by the wire from their own port, which only the functional mode has.
 proc sample_of {pins count} {
   set step [expr {max(1, [llength $pins] / $count)}]
   set picked {}
@@ -414,16 +429,16 @@ proc sinks_below {net} {
   return $found
 }
 
-# A group is padded until its mean sink arrival is within half the last pad of
-# the target; insert names the step that adds one pad
+# A group takes a pad only while a whole pad, as large as the last one, fits
+# under the target; insert names the step that adds one pad
 proc pad_to {sample target insert} {
   set added 0
-  set tolerance [expr {$::pad_step / 2.0}]
-  while {[set before [mean_arrival $sample]] < $target - $tolerance && $added < $::pad_limit} {
+  set step $::pad_step
+  while {[set before [mean_arrival $sample]] < $target - $step && $added < $::pad_limit} {
     incr added
     {*}$insert $added
     estimate_parasitics -placement
-    set tolerance [expr {([mean_arrival $sample] - $before) / 2.0}]
+    set step [expr {[mean_arrival $sample] - $before}]
   }
   return $added
 }
@@ -459,10 +474,20 @@ dict for {group item} $groups {
   dict set means $group [mean_arrival $sample]
   set latest [expr {max($latest, [dict get $means $group])}]
 }
+dict for {port other_mux} $other_muxes {
+  set net [output_net $other_mux]
+  dict set groups $port [list $net [list pad_after $net clock_pad_$port]]
+  dict set means $port [mean_arrival [sample_of [sinks_below $net] $balance_sample]]
+}
+set core_input [pin_name [lindex [sinks_of [$clock_port getNet]] 0]]
 dict for {group item} $groups {
   lassign $item net insert
+  set target [expr {$latest - $balance_offset}]
+  if {[dict exists $other_inputs $group]} {
+    set target [expr {$latest - $ring_balance_offset + [arrival [dict get $other_inputs $group]] - [arrival $core_input]}]
+  }
   set sample [sample_of [sinks_below $net] $balance_sample]
-  set added [pad_to $sample $latest $insert]
+  set added [pad_to $sample $target $insert]
   puts [format "TRUNK %-13s mean sink %.1f ps, %.1f ps after %d pad buffers" $group \
     [dict get $means $group] [mean_arrival $sample] $added]
 }
@@ -482,6 +507,24 @@ write_db $results/${design_name}_tree.odb
 set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
+
+# SRAM hold pessimism
+# Repair sees 10 ps more hold uncertainty at the SRAM clock pins than the SDC
+# gives, because the routed fast corner read paths into the SRAMs 8 ps shorter
+# than the estimate did. The common margin stays small, since a short scan
+# path reads the same before and after routing.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [string match clock_macro_* [[$iterm getNet] getName]]} {
+        lappend macro_clock_pins [pin_name $iterm]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_pins]
+puts "TIMING hold uncertainty $macro_hold_uncertainty ps at [llength $macro_clock_pins] SRAM clock pins"
 estimate_parasitics -placement
 puts "TIMING tree"
 report_worst_slack -max -digits 1
@@ -489,7 +532,9 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

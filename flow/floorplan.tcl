@@ -186,7 +186,9 @@ set south_end [expr {$core_lx + $remap_south_offset + [llength $remap_south_bank
 set lookup_ux [snap_up [expr {max($north_end, $south_end) + $macro_halo}] $site_width]
 
 # Buffer lanes: two columns of four with their pins east towards the router, in
-# pairs so that the rows between them are wide enough for taps.
+# pairs so that the rows between them are wide enough for taps. The lanes of a
+# pair stand their halos apart, because the router could not space M4 between
+# them when they nearly touched.
 set buffer_macros [macros_of fakeregfile_64x64]
 if {[llength $buffer_macros] != 8} {
   error "expected 8 fakeregfile_64x64 instances, found [llength $buffer_macros]"
@@ -195,11 +197,11 @@ set lane_master [[lindex $buffer_macros 0] getMaster]
 set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 set buffer_lx [expr {$core_ux - $buffer_width}]
-set lane_gap [expr {($core_height - 4 * $lane_height) / 3.0}]
+set lane_gap [expr {($core_height - 4 * $lane_height - 2 * $lane_pair_gap) / 3.0}]
 set lane_y [list \
   [expr {$core_uy - $lane_gap - $lane_height + $track_slack}] \
-  [expr {$core_uy - $lane_gap - 2 * $lane_height - $track_slack}] \
-  [expr {$core_ly + $lane_gap + $lane_height + $track_slack}] \
+  [expr {$core_uy - $lane_gap - 2 * $lane_height - $lane_pair_gap - $track_slack}] \
+  [expr {$core_ly + $lane_gap + $lane_height + $lane_pair_gap + $track_slack}] \
   [expr {$core_ly + $lane_gap - $track_slack}]]
 set position 0
 foreach inst $buffer_macros {
@@ -404,8 +406,60 @@ for {set channel 0} {$channel < $pins_channel_count} {incr channel} {
 }
 
 place_pin_row [expand $pins_south] south [expr {$lookup_ux + 1.0}] [expr {$buffer_lx - 1.0}] $pin_layers_vertical
-place_pin -pin_name $pin_clock -layer $pin_clock_layer -location [list [expr {$core_lx + $pin_clock_offset}] 0] \
-  -force_to_die_boundary
+
+# Core clock mux ports
+# Every port that reaches the mux beside clk_core, directly or through one
+# inverter, stands next to clk_core, so that clk_scan feeds the core tree over
+# as short a wire as clk_core does
+proc mux_ports {mux} {
+  set found {}
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne [[$mux getMaster] getName]} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            foreach bterm [[$input getNet] getBTerms] {
+              lappend found [$bterm getName]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set clock_port_net [[$block findBTerm $pin_clock] getNet]
+set clock_loads [$clock_port_net getITerms]
+if {[llength $clock_loads] != 1} {
+  error "$pin_clock should drive only its clock mux, found [llength $clock_loads] loads"
+}
+set mux_port_names [mux_ports [[lindex $clock_loads 0] getInst]]
+set clock_pins {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $mux_port_names [$bterm getName]] >= 0} {
+    lappend clock_pins [$bterm getName]
+  }
+}
+if {[lindex $clock_pins 0] ne $pin_clock} {
+  error "$pin_clock is not the first port of its mux in interface order: $clock_pins"
+}
+set along [expr {$core_lx + $pin_clock_offset}]
+foreach name $clock_pins {
+  if {[llength [[$block findBTerm $name] getBPins]] > 0} {
+    error "$name is placed twice: take it out of the pin rows"
+  }
+  place_pin -pin_name $name -layer $pin_clock_layer -location [list $along 0] -force_to_die_boundary
+  puts [format "PIN %-10s at %.3f um on the south edge" $name $along]
+  set along [expr {$along + $pin_clock_pitch}]
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -29,6 +29,7 @@ set remap_south_banks {2 3}
 set buffer_width 60.0                 ;# east band for the line buffer, router and channel ports
 set buffer_pin_channel 10.0          ;# between the two lane columns
 set buffer_column_lanes {{0 1 2 3} {4 5 6 7}}
+set lane_pair_gap 4.032              ;# between the two lanes of a pair: both halos, on the M4 pitch
 set control_height 24.0              ;# control band under the tracker
 set lookup_band_width 60.0           ;# lookup logic between the remap rows, from the west edge
 set region_density 0.70              ;# most cell area a region may hold over its free area
@@ -47,9 +48,10 @@ set pin_layers_vertical {M5 M7}
 set pins_west {req_valid req_ready req_write req_addr req_tag req_check rsp_valid rsp_ready rsp_tag rsp_check}
 set pins_channel {cmd_valid cmd_write cmd_addr cmd_id cmd_credit wr_valid wr_data wr_credit rd_valid rd_id rd_data rd_credit}
 set pins_channel_count 4
-set pins_south {ring_in_valid ring_in_data ring_out_valid ring_out_data scan_en scan_mode scan_in scan_out core_rst_n ring_rst_n clk_ring clk_scan}
+set pins_south {ring_in_valid ring_in_data ring_out_valid ring_out_data scan_en scan_in scan_out core_rst_n ring_rst_n clk_ring}
 set pin_clock clk_core
 set pin_clock_offset 4.0             ;# from the southwest core corner, on the south edge
+set pin_clock_pitch 1.0              ;# between the ports of the core clock mux
 set pin_clock_layer M7
 
 # SCAN
@@ -117,18 +119,23 @@ set free_leaf_cell BUFx4f_ASAP7_75t_L
 set pad_cell BUFx4f_ASAP7_75t_L
 set pad_step 20.0                    ;# ps, first guess of one pad buffer at SS
 set pad_limit 16
+set balance_offset 10                ;# ps at SS, pads aim this far under the latest estimated region mean
 set balance_sample 200               ;# sinks timed for a group's mean arrival
 set leaf_max_skew 25
 set leaf_cluster_size 64
 set leaf_cluster_diameter 60          ;# um
 set setup_margin 0
-set hold_margin 15                   ;# ps, the routed fast corner read 8 ps less than global routes
+set hold_margin 5                    ;# ps
+set hold_cells {HB*_ASAP7*}          ;# delay cells, barred by the xp pattern except for hold repair
+set macro_hold_uncertainty 18        ;# ps at the SRAM clock pins in repair only, the SDC's 8 and 10 for estimated wire
+set ring_balance_offset 0            ;# ps at SS, how far the ring tree stays ahead of the core tree in shift mode
 
 # ROUTING
 set route_adjustment 0.25            ;# share of each layer's tracks held back in global routing
 set route_congestion_iterations 100
 set route_iterations 64
 set route_time_limit 3600            ;# s of wall time for detailed routing
+set bounded_hold_uncertainty 23      ;# ps in shift-mode repair, the SDC's 8 and 15 for extraction
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # FINAL

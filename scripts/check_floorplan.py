@@ -229,10 +229,43 @@ def check_macros(report, design, settings, sizes, classes, core):
             report.check(abs(gap - channel) <= TOLERANCE,
                          'pin channel of %s is %.3f um, expected %.1f um' % (left, gap, channel))
 
-    # Lanes: pins east towards the router
+    # Lanes: pins east towards the router, and no two closer than a pair's gap
     for name in lanes:
         report.check(inside(boxes[name], buffer_boxes), '%s is outside the buffer region' % name)
         report.check(PIN_EDGE.get(design['components'][name][4]) == 'east', '%s does not face east' % name)
+    pair_gap = number(settings, 'lane_pair_gap')
+    for upper in lanes:
+        for lower in lanes:
+            a, b = boxes[upper], boxes[lower]
+            if upper == lower or min(a[2], b[2]) <= max(a[0], b[0]) or a[1] < b[1]:
+                continue
+            gap = a[1] - b[3]
+            report.check(gap >= pair_gap - 1e-6, '%s stands %.3f um above %s, under %.3f um' %
+                         (upper, gap, lower, pair_gap))
+
+    # Regions: only reported, since placement is not fenced
+    band_ux = core[0] + number(settings, 'lookup_band_width') + 0.06
+    control_uy = core[1] + number(settings, 'control_height')
+    region_boxes = {
+        'lookup': lookup_boxes,
+        'tracker': [(lookup_ux, control_uy, buffer_lx, core[3]), (band_ux, band_ly, lookup_ux + 0.06, band_uy)],
+        'buffer': buffer_boxes,
+        'control': [(lookup_ux, core[1], buffer_lx, control_uy)]}
+    items = tcl_list(settings['region_cells'])
+    owner = {module: region for region, modules in zip(items[0::2], items[1::2]) for module in tcl_list(modules)}
+    counts = {region: [0, 0] for region in region_boxes}
+    for name, component in design['components'].items():
+        region = owner.get(re.split(r'[./]', name)[0])
+        if region is None or component[0] not in sizes or component[1] == 'UNPLACED':
+            continue
+        x, y = component[2] / units, component[3] / units
+        width, height = sizes[component[0]]
+        counts[region][0] += 1
+        if inside((x, y, x + width, y + height), region_boxes[region]):
+            counts[region][1] += 1
+    print('regions are a sizing plan, not fences; cells inside their own boxes: ' +
+          ', '.join('%s %.0f%%' % (region, 100.0 * inside_count / total)
+                    for region, (total, inside_count) in counts.items() if total))
 
     # Keep-outs: no cell within the halo of a macro
     macros = set(remap + lanes)
@@ -317,12 +350,41 @@ def check_pins(report, design, settings):
                  'channel ports are not north to south')
     south = [bit for base in tcl_list(settings['pins_south']) for bit in port_bits(pins, base)]
     expect(south, 'south', 0, False, 'south')
+    # Ports of the core clock mux, found through the nets, beside the clock in interface order
     clock = settings['pin_clock']
+    mux_pins = []
     if report.check(clock in pins, 'no pin %s' % clock):
-        x, _y = position(clock)
-        report.check(edge_of(clock) == 'south' and x - die[0] <= number(settings, 'remap_south_offset'),
-                     '%s is not at the southwest corner' % clock)
-    print('pins %d checked, west %d, south %d' % (len(pins), len(west), len(south)))
+        mux_pins = clock_mux_ports(design, clock)
+        report.check(mux_pins[:1] == [clock], '%s does not lead the ports of its mux: %s' % (clock, mux_pins))
+        west_end = number(settings, 'remap_south_offset')
+        for name in mux_pins:
+            x, _y = position(name)
+            report.check(edge_of(name) == 'south' and x - die[0] <= west_end,
+                         '%s is not at the southwest corner beside %s' % (name, clock))
+        places = [position(name)[0] for name in mux_pins]
+        report.check(all(b > a for a, b in zip(places, places[1:])), 'clock mux pins are not in interface order')
+    print('pins %d checked, west %d, south %d, clock mux %s' % (len(pins), len(west), len(south), ' '.join(mux_pins)))
+
+
+def clock_mux_ports(design, clock):
+    nets_of = {}
+    for net, connections in design['nets'].items():
+        for owner, pin in connections:
+            nets_of.setdefault(owner, []).append(net)
+    clock_net = next((net for net, connections in design['nets'].items() if ('PIN', clock) in connections), None)
+    loads = [owner for owner, _pin in design['nets'].get(clock_net, []) if owner != 'PIN']
+    if len(loads) != 1:
+        return []
+    mux = loads[0]
+    found = set()
+    for net in nets_of.get(mux, []):
+        found.update(pin for owner, pin in design['nets'][net] if owner == 'PIN')
+        for owner, pin in design['nets'][net]:
+            master = design['components'].get(owner, ('',))[0]
+            if owner != mux and pin == 'Y' and re.match(r'(INV|BUF)', master):
+                for other in nets_of.get(owner, []):
+                    found.update(name for who, name in design['nets'][other] if who == 'PIN')
+    return [name for name in design['pins'] if name in found]
 
 
 def layers_between(text):
