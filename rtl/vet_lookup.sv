@@ -92,6 +92,7 @@ module vet_lookup
   localparam logic [2:0] PREFETCH_FETCH = 3'd3;
   localparam logic [2:0] PREFETCH_FILL = 3'd4;
   localparam logic [2:0] PREFETCH_INSTALL = 3'd5;
+  localparam logic [2:0] PREFETCH_WRITE = 3'd6;
 
   localparam logic [1:0] INSTALL_IDLE = 2'd0;
   localparam logic [1:0] INSTALL_READ = 2'd1;
@@ -114,6 +115,7 @@ module vet_lookup
 
   logic                   e1_valid;
   logic                   e1_probe;
+  logic                   e1_install;
   logic [DPN_W-1:0]       e1_dpn;
   logic [5:0]             e1_line;
   logic                   e1_unmapped;
@@ -133,6 +135,8 @@ module vet_lookup
   logic [DPN_W-1:0]       prefetch_dpn;
   logic                   prefetch_dpn_valid;
   logic [WORD_W-1:0]      prefetch_entry;
+  logic                   prefetch_way;
+  logic                   prefetch_fresh;      // set of the probe unchanged since its read
   logic [1:0]             install_state;
   logic [1:0]             install_source;
   logic [DPN_W-1:0]       install_dpn;
@@ -154,6 +158,9 @@ module vet_lookup
   logic                   lru_pending;
   logic [9:0]             lru_pending_index;
   logic                   lru_pending_way;
+  logic                   lru_deferred;
+  logic [9:0]             lru_deferred_index;
+  logic                   lru_deferred_way;
 
   // INGRESS (E0)
   logic              issue_valid;
@@ -215,7 +222,11 @@ module vet_lookup
   logic                 e2_lock;
   logic                 issue_open;
   logic                 e1_load;
+  logic                 probe_slot;
+  logic                 install_slot;
   logic                 probe_load;
+  logic                 install_load;
+  logic                 prefetch_write;
   logic                 prefetch_trigger;
 
   assign advance = ~e2_valid | e2_probe | (tk_lk_ready & ~op_valid & ~lt_lk_e2_copying);
@@ -236,8 +247,11 @@ module vet_lookup
       & ((install_state == INSTALL_IDLE) | (install_state == INSTALL_WRITE))
       & (demand_state == DEMAND_IDLE) & ~lock_wait & ~squash;
   assign e1_load = (~e1_valid | e1_move) & issue_open;
-  assign probe_load = e1_load & (prefetch_state == PREFETCH_PROBE) & ~lt_any_copying;
-  assign issue = e1_load & ~probe_load & issue_valid;
+  assign probe_slot = (prefetch_state == PREFETCH_PROBE) & ~lt_any_copying;
+  assign install_slot = (prefetch_state == PREFETCH_WRITE) & prefetch_fresh & ~(e1_valid & e1_install);
+  assign probe_load = e1_load & probe_slot;
+  assign install_load = e1_load & install_slot;
+  assign issue = e1_load & ~probe_slot & ~install_slot & issue_valid;
 
   // STAGE E1
   always_ff @(posedge clk) begin
@@ -247,10 +261,20 @@ module vet_lookup
     end else if (squash) begin
       e1_valid <= 1'b0;
     end else if (e1_load) begin
-      e1_valid <= probe_load | issue_valid;
+      e1_valid <= probe_load | install_load | issue_valid;
       e1_probe <= probe_load;
     end else if (e1_move) begin
       e1_valid <= 1'b0;
+    end
+  end
+
+  // The slot flag is loaded whenever E1 frees, so the late squash stays off
+  // it. It counts only while e1_valid is set.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e1_install <= 1'b0;
+    end else if (~e1_valid | e1_move) begin
+      e1_install <= install_slot;
     end
   end
 
@@ -273,7 +297,7 @@ module vet_lookup
     end else if (squash) begin
       e2_valid <= 1'b0;
     end else if (e1_move) begin
-      e2_valid <= 1'b1;
+      e2_valid <= ~e1_install;
       e2_probe <= e1_probe;
     end else if (advance) begin
       e2_valid <= 1'b0;
@@ -305,13 +329,19 @@ module vet_lookup
   assign lk_lt_e1_dpn = (lock_wait | e2_hold) ? e2_dpn : e1_dpn;
 
   // REMAP CACHE
-  logic             cache_read;
-  logic [DPN_W-1:0] cache_read_dpn;
-  logic             cache_write;
-  logic             lru_en;
-  logic [9:0]       lru_index;      // {set, bank}
-  logic             lru_way;
+  logic              cache_read;
+  logic [DPN_W-1:0]  cache_read_dpn;
+  logic              install_write;
+  logic              cache_write;
+  logic [9:0]        write_index;    // {set, bank}
+  logic              write_way;
+  logic [WORD_W-1:0] write_entry;
+  logic              lru_clash;
+  logic              lru_en;
+  logic [9:0]        lru_index;
+  logic              lru_way;
 
+  // The install slot in E1 reads nothing, which frees the macros for its write
   always_comb begin
     cache_read = 1'b0;
     cache_read_dpn = e1_dpn;
@@ -321,18 +351,42 @@ module vet_lookup
     end else if (e2_hold) begin
       cache_read = 1'b1;
       cache_read_dpn = e2_dpn;
-    end else if (e1_valid) begin
+    end else if (e1_valid & ~e1_install) begin
       cache_read = 1'b1;
     end
   end
 
-  assign cache_write = install_state == INSTALL_WRITE;
+  // A prefetch install writes the way its probe picked, in the cycle its
+  // slot leaves E1. It goes ahead only while the set is as the probe read it
+  // and no hit is about to move that set's LRU bit.
+  assign lru_clash = lru_pending & (lru_pending_index == prefetch_dpn[9:0]);
+  assign prefetch_write = e1_valid & e1_install & ~e2_hold & (prefetch_state == PREFETCH_WRITE)
+      & prefetch_fresh & ~lru_clash;
+
+  assign install_write = install_state == INSTALL_WRITE;
+  assign cache_write = install_write | prefetch_write;
+  assign write_index = install_write ? install_dpn[9:0] : prefetch_dpn[9:0];
+  assign write_way = install_write ? install_way : prefetch_way;
+  assign write_entry = install_write ? install_entry : prefetch_entry;
 
   // Installs write their own LRU bit. A hit updates its bit one cycle late
-  // to keep the compare result off the LRU array.
-  assign lru_en = cache_write | lru_pending;
-  assign lru_index = cache_write ? install_dpn[9:0] : lru_pending_index;
-  assign lru_way = cache_write ? ~install_way : lru_pending_way;
+  // to keep the compare result off the LRU array. A hit update that meets a
+  // prefetch write waits in lru_deferred, and the empty E2 slot behind the
+  // write gives it a free cycle within two.
+  always_comb begin
+    lru_en = 1'b1;
+    lru_index = lru_pending_index;
+    lru_way = lru_pending_way;
+    if (cache_write) begin
+      lru_index = write_index;
+      lru_way = ~write_way;
+    end else if (lru_deferred & ~lru_pending) begin
+      lru_index = lru_deferred_index;
+      lru_way = lru_deferred_way;
+    end else if (~lru_pending) begin
+      lru_en = 1'b0;
+    end
+  end
 
   vet_remap_cache u_remap_cache (
     .clk         (clk),
@@ -341,9 +395,9 @@ module vet_lookup
     .read_en     (cache_read & ~sweep_active),
     .read_dpn    (cache_read_dpn),
     .write_en    (cache_write & ~sweep_active),
-    .write_index (install_dpn[9:0]),
-    .write_way   (install_way),
-    .write_entry (install_entry),
+    .write_index (write_index),
+    .write_way   (write_way),
+    .write_entry (write_entry),
     .lru_en      (lru_en),
     .lru_index   (lru_index),
     .lru_way     (lru_way),
@@ -358,8 +412,14 @@ module vet_lookup
   always_ff @(posedge clk) begin
     if (reset | sweep_start) begin
       lru_pending <= 1'b0;
+      lru_deferred <= 1'b0;
     end else begin
       lru_pending <= dequeue & hit;
+      if (cache_write & lru_pending) begin
+        lru_deferred <= 1'b1;
+      end else if (~cache_write & ~lru_pending) begin
+        lru_deferred <= 1'b0;
+      end
     end
   end
 
@@ -367,6 +427,10 @@ module vet_lookup
     if (dequeue) begin
       lru_pending_index <= e2_dpn[9:0];
       lru_pending_way <= ~hit_way;
+    end
+    if (cache_write & lru_pending) begin
+      lru_deferred_index <= lru_pending_index;
+      lru_deferred_way <= lru_pending_way;
     end
   end
 
@@ -475,11 +539,9 @@ module vet_lookup
   // A miss on the page the prefetch is fetching waits for that install
   // rather than fetching the same table line again.
   logic prefetch_in_flight;
-  logic install_done;
 
   assign prefetch_in_flight = (prefetch_state == PREFETCH_FETCH) | (prefetch_state == PREFETCH_FILL)
-      | (prefetch_state == PREFETCH_INSTALL);
-  assign install_done = install_state == INSTALL_WRITE;
+      | (prefetch_state == PREFETCH_WRITE) | (prefetch_state == PREFETCH_INSTALL);
 
   always_ff @(posedge clk) begin
     if (reset | sweep_start) begin
@@ -514,7 +576,7 @@ module vet_lookup
           end
         end
         DEMAND_INSTALL: begin
-          if (install_done & (install_source == SOURCE_DEMAND)) begin
+          if (install_write & (install_source == SOURCE_DEMAND)) begin
             demand_state <= DEMAND_IDLE;
           end
         end
@@ -537,7 +599,9 @@ module vet_lookup
   // PREFETCH
   // A request to check line 0 of a page probes the next page in a stolen E1
   // slot. A probe that is squashed is dropped, and so is a fill that arrives
-  // while a page is copying.
+  // while a page is copying. The fill is written in a second stolen slot into
+  // the LRU way the probe read. It falls back to the full install when the
+  // set has changed since the probe, or when a miss or lock stall holds E1.
   assign prefetch_trigger = dequeue & (e2_line == '0) & ~e2_prefetched & ~lt_any_copying;
 
   always_ff @(posedge clk) begin
@@ -574,11 +638,18 @@ module vet_lookup
         PREFETCH_FILL: begin
           if (prefetch_fill) begin
             prefetch_state <= (entry_maps(fill_word, prefetch_dpn[32:10]) & ~lt_any_copying)
-                ? PREFETCH_INSTALL : PREFETCH_IDLE;
+                ? PREFETCH_WRITE : PREFETCH_IDLE;
+          end
+        end
+        PREFETCH_WRITE: begin
+          if (prefetch_write) begin
+            prefetch_state <= PREFETCH_IDLE;
+          end else if (~prefetch_fresh | (demand_state != DEMAND_IDLE) | lock_wait) begin
+            prefetch_state <= PREFETCH_INSTALL;
           end
         end
         PREFETCH_INSTALL: begin
-          if (install_done & (install_source == SOURCE_PREFETCH)) begin
+          if (install_write & (install_source == SOURCE_PREFETCH)) begin
             prefetch_state <= PREFETCH_IDLE;
           end
         end
@@ -593,8 +664,23 @@ module vet_lookup
     if (prefetch_state == PREFETCH_IDLE && prefetch_trigger) begin
       prefetch_dpn <= e2_dpn + 1'b1;
     end
+    if (prefetch_state == PREFETCH_PROBING && e2_valid && e2_probe) begin
+      prefetch_way <= lru_read;
+    end
     if (prefetch_state == PREFETCH_FILL && prefetch_fill) begin
       prefetch_entry <= fill_word;
+    end
+  end
+
+  // Any write of the set or its LRU bit from the cycle after the probe enters
+  // E1 makes the probe's way stale.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_fresh <= 1'b0;
+    end else if (probe_load) begin
+      prefetch_fresh <= 1'b1;
+    end else if (lru_en & (lru_index == prefetch_dpn[9:0])) begin
+      prefetch_fresh <= 1'b0;
     end
   end
 
@@ -602,7 +688,7 @@ module vet_lookup
   // The last page found unmapped is remembered, so its requests go to the
   // tracker without a table fetch each. Any install forgets it.
   always_ff @(posedge clk) begin
-    if (reset | sweep_start | install_start) begin
+    if (reset | sweep_start | install_start | prefetch_write) begin
       unmapped_valid <= 1'b0;
     end else if (demand_state == DEMAND_FILL && demand_fill && !entry_maps(fill_word, demand_dpn[32:10])) begin
       unmapped_valid <= 1'b1;
@@ -612,7 +698,7 @@ module vet_lookup
 
   // INSTALL
   // Read the set, pick the way that holds the tag (else the LRU way), write.
-  // Every install squashes the pipeline, so no request reads the set between.
+  // This install squashes the pipeline, so no request reads the set between.
   logic sequencer_take;
   logic demand_take;
   logic prefetch_take;
@@ -730,7 +816,7 @@ module vet_lookup
   assign lk_sq_table_idle = (demand_state == DEMAND_IDLE) & ~prefetch_in_flight
       & ~fetch_outstanding[0] & ~fetch_outstanding[1];
 
-  assign lk_busy = queue_held | e1_valid | e2_valid | lock_wait | op_valid | lru_pending
+  assign lk_busy = queue_held | e1_valid | e2_valid | lock_wait | op_valid | lru_pending | lru_deferred
       | sweep_active | (demand_state != DEMAND_IDLE) | (prefetch_state != PREFETCH_IDLE)
       | (install_state != INSTALL_IDLE) | (probe_state != PROBE_IDLE) | lk_sq_probe_done
       | lk_rt_tfetch_valid | (fetch_outstanding != '0) | response_busy;
