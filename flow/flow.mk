@@ -85,13 +85,14 @@ check_floorplan: $(PLACE_DIR)/$(TOP).odb
 
 FORCE:
 
-# CLOCK TREE, ROUTING AND FINAL STAGES
+# CLOCK TREE, ROUTING, ECO AND FINAL STAGES
 CTS_DIR := $(BUILD_DIR)/cts
 ROUTE_DIR := $(BUILD_DIR)/route
+ECO_DIR := $(BUILD_DIR)/eco
 FINAL_DIR := $(BUILD_DIR)/final
 GDS_ALLOW_EMPTY := fake.*
 
-.PHONY: cts route final check_clock
+.PHONY: cts route eco final check_clock
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(TOP).odb FORCE
@@ -121,19 +122,46 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DIR)/$(TOP).odb
 
+# ECO
+# Hold repair on the extracted layout, one mode after the other, then each
+# mode is timed on the last extraction as in the final stage
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|ECO|FINAL|TRIALS); } > $@.new
+	$(refresh_stamp)
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+	RESULTS=$(@D) MODE=func INPUT=$(ROUTE_DIR)/$(TOP).odb OUTPUT=$(@D)/$(TOP)_func.odb \
+	  $(PNR) -threads $(PNR_THREADS) -exit flow/eco.tcl > $(@D)/eco_func.log 2>&1 \
+	  || { tail -n 30 $(@D)/eco_func.log; exit 1; }
+	RESULTS=$(@D) MODE=shift INPUT=$(@D)/$(TOP)_func.odb OUTPUT=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -exit flow/eco.tcl > $(@D)/eco_shift.log 2>&1 \
+	  || { tail -n 30 $(@D)/eco_shift.log; exit 1; }
+	@for mode in func shift; do \
+	  RESULTS=$(@D) MODE=$$mode $(PNR) -threads $(PNR_THREADS) -exit flow/clock_report.tcl \
+	    > $(@D)/timing_$$mode.log 2>&1 || { tail -n 30 $(@D)/timing_$$mode.log; exit 1; }; \
+	done
+	@grep -h '^ECO' $(@D)/eco_func.log $(@D)/eco_shift.log
+	@for mode in func shift; do grep -h 'Number of violations' $(@D)/eco_$$mode.log | tail -n 1; done
+	@grep -h -A4 '^TIMING \(func\|shift\)$$' $(ECO_DIR)/timing_func.log $(ECO_DIR)/timing_shift.log
+
+eco: $(ECO_DIR)/$(TOP).odb
+
 # FINAL
 # Layout, netlist and SPEF, then a clock report for each mode, then the GDS,
 # which KLayout merges with the kit's cells; the SRAM macros have no layout
 # in the kit and stay empty, as GDS_ALLOW_EMPTY lets them
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ROUTE_DIR)/inputs.sha256 flow/final.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+	@{ sha256sum $(ECO_DIR)/inputs.sha256 flow/final.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT); \
 	   $(call settings_of,DESIGN AND KIT|PINS|PLACEMENT|CLOCK TREE|FINAL|TRIALS); \
 	   echo "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"; } > $@.new
 	$(refresh_stamp)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
-	$(call run_stage,INPUT=$(ROUTE_DIR)/$(TOP).odb,flow/final.tcl)
+	$(call run_stage,INPUT=$(ECO_DIR)/$(TOP).odb,flow/final.tcl)
 	@for mode in func shift; do \
 	  RESULTS=$(@D) MODE=$$mode $(PNR) -threads $(PNR_THREADS) -exit flow/clock_report.tcl \
 	    > $(@D)/clock_$$mode.log 2>&1 || { tail -n 30 $(@D)/clock_$$mode.log; exit 1; }; \

@@ -33,7 +33,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage stitched
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# Only the placer's second repair pass is kept. The first one buffers for
+# slack estimated on a half-spread placement, and about 1,000 of its cells
+# were not needed once the cells had spread (runs/eco.rst).
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0.2
 estimate_parasitics -placement
 report_timing_summary "global placement"
 save_stage global

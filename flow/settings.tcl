@@ -138,6 +138,10 @@ set route_time_limit 3600            ;# s of wall time for detailed routing
 set bounded_hold_uncertainty 23      ;# ps in shift-mode repair, the SDC's 8 and 15 for extraction
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# ECO
+set eco_hold_margin 5                ;# ps at FF on extracted wires, for pins that miss hold
+set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # FINAL
 set corners {slow fast}
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}

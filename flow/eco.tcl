@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+set mode $::env(MODE)
+file mkdir $results
+
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    return $pin
+  }
+  return [get_ports $name]
+}
+
+proc hold_misses {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $names]
+}
+
+proc worst_hold {name} {
+  set path [find_timing_paths -path_delay min -scenes fast -to [endpoint_object $name] -group_path_count 1 -endpoint_path_count 1]
+  return [get_property $path slack]
+}
+
+# A delay cell goes in front of each pin or output port that misses hold, at
+# its place. It starts as the smallest one and grows until the end meets the
+# ECO margin; a second cell goes in front of the first only when the largest
+# is not enough.
+proc mend_hold {mode} {
+  global eco_hold_margin eco_delay_cells touched_nets new_cells
+  set block [ord::get_db_block]
+  set misses [hold_misses]
+  puts "ECO $mode: [llength $misses] hold endpoints below 0 ps at FF"
+  foreach name $misses {
+    set before [worst_hold $name]
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+    } else {
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      lassign [$bterm getFirstPinLocation] found x y
+    }
+    lappend touched_nets [$net getName]
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set target [endpoint_object $name]
+    set slack $before
+    for {set count 0} {$slack < $eco_hold_margin && $count < 3} {incr count} {
+      set cell [insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins $target \
+        -location $location -buffer_name eco_hold -net_name eco_hold_net]
+      lappend new_cells [get_full_name $cell]
+      foreach master [lrange $eco_delay_cells 1 end] {
+        set slack [worst_hold $name]
+        if {$slack >= $eco_hold_margin} {
+          break
+        }
+        replace_cell $cell $master
+      }
+      set slack [worst_hold $name]
+      set target [get_pins [get_full_name $cell]/A]
+    }
+    puts [format "ECO %s %s hold %.1f -> %.1f ps" $mode $name $before $slack]
+  }
+  set left [hold_misses]
+  if {[llength $left] > 0} {
+    error "ECO $mode: hold still missed at [join $left {, }]"
+  }
+}
+
+# READ
+define_corners {*}$corners
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT)
+
+# PARASITICS OF THE ROUTED LAYOUT
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/${design_name}_before_$mode.spef
+
+# CONSTRAINTS OF THE MODE
+# The port budgets take their reference register from the timing at the
+# moment the SDC is sourced. Each mode is therefore repaired in a session of
+# its own, with its SDC read ahead of the parasitics as in the final stage.
+set ::clock_tree_built 1
+source [dict get $mode_sdc $mode]
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $results/${design_name}_before_$mode.spef
+}
+puts "TIMING $mode before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# OPEN THE EDIT
+set_routing_layers -signal $routing_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+remove_fillers
+global_route -start_incremental
+
+# HOLD REPAIR
+set touched_nets {}
+set new_cells {}
+mend_hold $mode
+if {[llength $new_cells] > 0} {
+  report_checks -path_delay max -scene slow -through [get_pins [lmap cell $new_cells {string cat $cell /A}]] \
+    -format end -group_path_count 20 -digits 1
+}
+puts "ECO $mode [llength $new_cells] delay cells: [lsort [lmap cell $new_cells {get_property [get_cells $cell] ref_name}]]"
+
+# LEGALIZE NEW CELLS
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# REROUTE
+foreach name [lsort -unique $touched_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $results/congestion_$mode.rpt
+detailed_route -output_drc $results/drc_$mode.rpt -droute_end_iter $route_iterations \
+  -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1] \
+  -droute_time_limit $route_time_limit
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# SAVE
+set output [file rootname $::env(OUTPUT)]
+write_db $output.odb
+write_def $output.def
+write_verilog $output.v
+
+# PARASITICS AFTER THE ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $results/${design_name}_$corner.spef
+}
