@@ -36,5 +36,44 @@ $(EQUIV_DIR)/reference.v: $(SYNTH_DIR)/inputs.sha256
 	  --blackbox fakeram_256x64 --blackbox fakeregfile_64x64 \
 	  --findings $(EQUIV_DIR)/reference.findings -o $@ $(RTL_FILES) $(MACRO_MODELS)
 
+# Proofs, RTL to gates and layout to gates
+EQUIV_THREADS := 8
+EQUIV_RTL_RUN := $(EQUIV_DIR)/rtl
+EQUIV_LAYOUT_RUN := $(EQUIV_DIR)/layout
+EQUIV_SYNTH_NETLIST = $(SYNTH_NETLIST)
+EQUIV_STAGES = $(SYNTH_DIR)/stages
+EQUIV_FINAL_NETLIST = $(BUILD_DIR)/final/$(TOP).v
+
+# The checker refuses a path through a symbolic link (build/ is one) and inputs
+# in the folder it runs in, so it runs in the real folder with inputs in in/.
+# Only exit 0 passes, and no answer within the budget of the job is exit 2.
+define run_equiv
+	sed -e 's#@TOP@#$(TOP)#' -e 's#@PLATFORM_DIR@#$(PLATFORM_DIR)#' -e 's#@THREADS@#$(EQUIV_THREADS)#' \
+	  tools/equiv_$(2).yaml > $(1)/job.yaml
+	@cd $$(readlink -f $(1)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out | sed 's/.*Verdict: //'; \
+	  test $$status -eq 0 || { echo "equivalence $(2): exit $$status, see $(1)/eqcheck.out"; exit 1; }; }
+endef
+
+.PHONY: equiv equiv-rtl equiv-layout
+equiv: equiv-rtl equiv-layout
+
+equiv-rtl: $(EQUIV_DIR)/reference.v $(EQUIV_SYNTH_NETLIST)
+	rm -rf $(EQUIV_RTL_RUN) && mkdir -p $(EQUIV_RTL_RUN)/in
+	cp $(EQUIV_DIR)/reference.v $(EQUIV_RTL_RUN)/in/reference.v
+	cp $(EQUIV_SYNTH_NETLIST) $(EQUIV_RTL_RUN)/in/netlist.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_RTL_RUN)/in/stages
+	$(call run_equiv,$(EQUIV_RTL_RUN),rtl)
+
+# The chains are stitched in layout, so scan_out is taken off both netlists here
+equiv-layout: $(EQUIV_SYNTH_NETLIST) $(BUILD_DIR)/final/$(TOP).odb
+	rm -rf $(EQUIV_LAYOUT_RUN) && mkdir -p $(EQUIV_LAYOUT_RUN)/in
+	python3 tools/equiv_netlist.py --top $(TOP) --remove-port scan_out \
+	  $(EQUIV_SYNTH_NETLIST) $(EQUIV_LAYOUT_RUN)/in/synth.v
+	python3 tools/equiv_netlist.py --top $(TOP) --remove-port scan_out \
+	  $(EQUIV_FINAL_NETLIST) $(EQUIV_LAYOUT_RUN)/in/final.v
+	$(call run_equiv,$(EQUIV_LAYOUT_RUN),layout)
+
 .PHONY: FORCE
 FORCE:
+
