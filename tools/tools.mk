@@ -77,3 +77,6 @@ equiv-layout: $(EQUIV_SYNTH_NETLIST) $(BUILD_DIR)/final/$(TOP).odb
 .PHONY: FORCE
 FORCE:
 
+# SCAN SHIFT SIMULATION
+# Four-state run from X with the kit's cell models and no timing checks
+SCAN_SIM = poppy sim --threads 4 --build-threads 4 -nospecify --top vet_scan_tb --seed $(SCAN_SEED)
