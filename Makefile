@@ -56,6 +56,84 @@ model:
 clean:
 	rm -rf $(BUILD_DIR)
 
+# SCAN SHIFT SIMULATION
+# Flushes every chain of the final netlist in shift mode
+SCAN_DIR ?= $(BUILD_DIR)/scan
+SCAN_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
+SCAN_CHAIN_LIST ?= $(BUILD_DIR)/place/scan_chains.txt
+SCAN_ORDER ?= $(dir $(SCAN_CHAIN_LIST))scan_order.txt
+SCAN_SEED ?= 1
+SCAN_BENCH := tests/scan/vet_scan_tb.sv tests/scan/scan_macros.v
+SCAN_CASES := tests/cases/scan_broken_links.txt
+SCAN_TABLE_CASES := tests/cases/scan_chains_unparsed.txt tests/cases/scan_chains_short.txt
+SCAN_KIT_COMBINATIONAL := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_KIT_SEQUENTIAL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: scan-shift scan-shift-verilator scan-shift-cases
+
+# The kit has RVT models only, and the flavour does not change the function
+$(SCAN_DIR)/cells.v: $(SCAN_KIT_COMBINATIONAL) $(SCAN_KIT_SEQUENTIAL)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+# Under Verilator the kit's flop models race in the zero-delay netlist, so that run
+# takes the flops and the clock gate from tests/scan/scan_cells.v
+$(SCAN_DIR)/cells_verilator.v: $(SCAN_KIT_COMBINATIONAL)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+# The flow can rerun during a check, so the netlist and chain list under test are copies
+$(SCAN_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_ORDER) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v && cp $(SCAN_CHAIN_LIST) $(SCAN_DIR)/scan_chains.txt && \
+	  cp $(SCAN_ORDER) $(SCAN_DIR)/scan_order.txt && mv $@.new $@; fi
+
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_DIR)/inputs.sha256 scripts/scan_chain_table.py
+	python3 scripts/scan_chain_table.py --order $(SCAN_DIR)/scan_order.txt --netlist $(SCAN_DIR)/netlist.v \
+	  -o $@ $(SCAN_DIR)/scan_chains.txt
+
+scan-shift: $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cells.v $(SCAN_BENCH)
+	@cat $(SCAN_DIR)/inputs.sha256
+	@$(SCAN_SIM) -I$(SCAN_DIR) +seed=$(SCAN_SEED) $(SCAN_BENCH) $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v \
+	  > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	grep -E '^ *chain|^SCAN SHIFT' $(SCAN_DIR)/shift.log; \
+	test $$status -eq 0 && test "$$(grep -c '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log)" -eq 1
+
+$(SCAN_DIR)/obj/Vvet_scan_tb: $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cells_verilator.v $(SCAN_BENCH) tests/scan/scan_cells.v
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --top-module vet_scan_tb -I$(SCAN_DIR) -Mdir $(SCAN_DIR)/obj $(SCAN_BENCH) tests/scan/scan_cells.v \
+	  $(SCAN_DIR)/cells_verilator.v $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(SCAN_DIR)/verilator.log; exit 1; }
+
+scan-shift-verilator: $(SCAN_DIR)/obj/Vvet_scan_tb
+	@cat $(SCAN_DIR)/inputs.sha256
+	@$< +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) +seed=$(SCAN_SEED) > $(SCAN_DIR)/shift_verilator.log 2>&1; \
+	status=$$?; grep -E '^ *chain|^SCAN SHIFT' $(SCAN_DIR)/shift_verilator.log; \
+	test $$status -eq 0 && test "$$(grep -c '^SCAN SHIFT PASS' $(SCAN_DIR)/shift_verilator.log)" -eq 1
+
+# A bad chain list, and a netlist copy with broken links, must each fail
+scan-shift-cases: $(SCAN_DIR)/inputs.sha256
+	@for case in $(SCAN_TABLE_CASES); do \
+	  if python3 scripts/scan_chain_table.py --order $(SCAN_DIR)/scan_order.txt --netlist $(SCAN_DIR)/netlist.v \
+	       -o /dev/null $$case; then echo "FAIL: $$case passed"; exit 1; fi; \
+	  echo "caught: $$case"; \
+	done
+	@for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  python3 tests/scan/break_chain.py $$case $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_order.txt \
+	    -o $(SCAN_DIR)/$$name.v || exit 1; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_DIR=$(SCAN_DIR)/$$name \
+	       SCAN_NETLIST=$(SCAN_DIR)/$$name.v SCAN_CHAIN_LIST=$(SCAN_DIR)/scan_chains.txt; then \
+	    echo "FAIL: $$case passed"; exit 1; \
+	  fi; \
+	  grep -q '^SCAN SHIFT FAIL' $(SCAN_DIR)/$$name/shift.log || { echo "FAIL: $$case did not run"; exit 1; }; \
+	  echo "caught: $$case"; \
+	done
+
 # CHECKS THAT SIGN-OFF DOES NOT MEASURE
 .PHONY: check-gating check-vt check-cases
 
@@ -94,7 +172,7 @@ check-layout: $(BUILD_DIR)/final/$(TOP).gds
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is open
-CHECK_STEPS := check-function final check-early check_floorplan check-layout check-gating check-vt check_clock check-cases
+CHECK_STEPS := check-function final equiv scan-shift scan-shift-cases check-early check_floorplan check-layout check-gating check-vt check_clock check-cases
 
 .PHONY: check
 
