@@ -502,6 +502,15 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 write_db $results/${design_name}_tree.odb
 
+# SCAN ENABLE AFTER THE TREE
+# The regional gates and their enable flops now stand at the taps, up to
+# 140 um from where placement buffered scan_en for them. Repair skips nets
+# held by case analysis, below the port's own net too, so scan_en is set free
+# for this repair and the constraints read next hold it again. The margin
+# covers the extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $post_tree_slew_margin
+
 # POST-TREE REPAIR
 # Port delays follow the built tree, so the constraints are read again
 set ::clock_tree_built 1

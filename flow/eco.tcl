@@ -13,7 +13,8 @@ proc endpoint_object {name} {
 
 proc hold_misses {} {
   set names {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::eco_hold_trigger] {
     lappend names [get_full_name [get_property $path endpoint]]
   }
   return [lsort -unique $names]
@@ -24,6 +25,9 @@ proc worst_hold {name} {
   return [get_property $path slack]
 }
 
+# Sign-off read a port path into rd_data_q 1.4 ps shorter than the router's
+# extraction, so pins up to eco_hold_trigger above 0 ps count as misses.
+#
 # A delay cell goes in front of each pin or output port that misses hold, at
 # its place. It starts as the smallest one and grows until the end meets the
 # ECO margin; a second cell goes in front of the first only when the largest
@@ -32,7 +36,7 @@ proc mend_hold {mode} {
   global eco_hold_margin eco_delay_cells touched_nets new_cells
   set block [ord::get_db_block]
   set misses [hold_misses]
-  puts "ECO $mode: [llength $misses] hold endpoints below 0 ps at FF"
+  puts "ECO $mode: [llength $misses] hold endpoints below $::eco_hold_trigger ps at FF"
   foreach name $misses {
     set before [worst_hold $name]
     set iterm [$block findITerm $name]

@@ -46,3 +46,10 @@ report_checks -path_delay max -scene slow -group_path_count 3 -format full_clock
 report_checks -path_delay min -scene fast -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# SCAN PORTS FREE
+# The timer checks no slew on nets held by case analysis, but sign-off does,
+# so scan_en and scan_mode are set free for a last electrical report.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+puts "ELECTRICAL case analysis lifted"
+report_check_types -max_slew -max_capacitance -violators -digits 1

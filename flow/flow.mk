@@ -167,6 +167,7 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 	    > $(@D)/clock_$$mode.log 2>&1 || { tail -n 30 $(@D)/clock_$$mode.log; exit 1; }; \
 	done
 	@grep -h -A8 '^TIMING' $(FINAL_DIR)/final.log
+	@grep -h -A8 '^ELECTRICAL' $(FINAL_DIR)/final.log
 	@grep -h -A4 '^TIMING \(func\|shift\)$$' $(FINAL_DIR)/clock_func.log $(FINAL_DIR)/clock_shift.log
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb

@@ -32,6 +32,36 @@ global_placement -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage stitched
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, after stitching so that
+# the scan ports get one too. scan_en and scan_mode are held by case analysis
+# in both modes and are left out, as are the clock ports with their muxes.
+buffer_ports -inputs
+buffer_ports -outputs
+
+# clk_scan is a clock in shift mode only, so the buffer that it gets here is
+# taken out again. It would delay the scan clock by about 20 ps against the
+# core clock at the muxes.
+set block [ord::get_db_block]
+foreach name $unbuffered_ports {
+  set port_net [[$block findBTerm $name] getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set buffered_net [[$buffer findITerm Y] getNet]
+    foreach load [$buffered_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $port_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered_net
+  }
+}
+
 # GLOBAL PLACEMENT
 # Only the placer's second repair pass is kept. The first one buffers for
 # slack estimated on a half-spread placement, and about 1,000 of its cells

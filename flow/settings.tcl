@@ -97,6 +97,7 @@ set place_max_utilization 0.75
 set routing_layers M2-M7
 set clock_wire_layer M5
 set sdc_file constraints/func.sdc
+set unbuffered_ports {clk_scan}      ;# clocks that the functional constraints do not name
 
 # CLOCK TREE
 set fast_libs [list \
@@ -124,6 +125,7 @@ set balance_sample 200               ;# sinks timed for a group's mean arrival
 set leaf_max_skew 25
 set leaf_cluster_size 64
 set leaf_cluster_diameter 60          ;# um
+set post_tree_slew_margin 10          ;# percent of the slew limit, in repair after the tree
 set setup_margin 0
 set hold_margin 5                    ;# ps
 set hold_cells {HB*_ASAP7*}          ;# delay cells, barred by the xp pattern except for hold repair
@@ -140,6 +142,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO
 set eco_hold_margin 5                ;# ps at FF on extracted wires, for pins that miss hold
+set eco_hold_trigger 3               ;# ps at FF, pins below it are mended
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # FINAL
