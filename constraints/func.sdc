@@ -87,11 +87,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # SCAN DATA
 # The chains carry data in shift mode only, where clk_scan times them. In
 # functional mode scan_in reaches no capturing pin (scan_en is low) and
-# scan_out is not observed, but both stay constrained against clk_core with no
-# outside budget, so every port has a delay and the chain ends keep a hold check.
+# scan_out is not observed, but both stay constrained against clk_core with a
+# 100 ps outside budget, so every port has a delay and the chain ends keep a
+# hold check.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_outside -max 0 $scan_inputs
+set_input_delay {*}$core_outside -max 100 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -max 100 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
