@@ -401,8 +401,13 @@ Unmapped pages
 
 A request to a page that is not mapped is taken like any other. A read returns
 check word 0 and a write is dropped, without any channel command. Each one
-adds 1 to STATUS[31:16]. Unmapped entries are never cached, so every request
-to an unmapped page fetches its table line again.
+adds 1 to STATUS[31:16]. Unmapped entries are not installed in the remap
+cache, but the lookup remembers the last page that it found unmapped and
+answers further requests to it without a table fetch, until the next install
+(demand fill, prefetch or migration), cache sweep or core reset. A page is
+therefore mapped only by a MIGRATE command or by a new table (TABLE_BASE or
+TABLE_GROUP written, which sweeps the cache), never by writing its entry in
+memory alone, the same rule that holds for mapped entries in the cache.
 
 
 Outcome where requests meet
