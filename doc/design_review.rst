@@ -6,8 +6,9 @@ The plan was reviewed from the statement of work and the plan alone. Each
 finding below was shown with a failing case, and the plan was fixed before
 design work. A second round, on the interfaces between the units, added the
 cases S1 to S4. Tests are named by what they do; the testbench keeps one run
-or directed case for each. Nothing here is marked covered until that test
-passes.
+or directed case for each. Every bench run named below passes on the RTL in
+the sign-off bench check of the CI run recorded in ``runs/README.rst``. The
+Murphi models cover only what ``doc/spec.rst`` says they keep.
 
 .. list-table::
    :header-rows: 1
