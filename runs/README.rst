@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS for setup
+and at FF for hold, from the router's own timing on its extraction unless the
+row says sign-off. Paths through the SRAM macros rest on their typical-only
+models, so every slack is an estimate. The records give the reports and the
+reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - cells, utilization
+     - record
+   * - first netlist, 21:29 (RTL partly written)
+     - placement
+     - -12.6
+     - -12.6
+     - not timed
+     - none
+     - not routed
+     - 114,791, 65.1%
+     - floorplan_place.rst
+   * - trial synthesis, 22:06
+     - synthesis
+     - +6 (estimate)
+     - 0
+     - not timed
+     -
+     -
+     - 113,646
+     - trial_synthesis.rst
+   * - tree and routing, 22:47
+     - GDS
+     - +51.6
+     - 0
+     - +10.0
+     - none
+     - 2
+     - about 127,000, 68%
+     - cts_route.rst
+   * - floorplan fixes and hold margin, 23:25
+     - GDS
+     - +31.4
+     - 0
+     - -6.1
+     - none
+     - 0
+     - 131,149, 67%
+     - cts_route.rst
+   * - sign-off subset on the layout of 23:27
+     - sign-off (placement, macros, grid, routing, slack, electrical)
+     - met
+     - 0
+     - -4.0 (sign-off)
+     -
+     - 0 (sign-off)
+     - 131,149
+     - electrical.rst
+   * - hold ECO, 23:56
+     - GDS
+     - +37.6
+     - 0
+     - +0.1
+     - none
+     - 0
+     - 130,020
+     - eco.rst
+   * - port buffers and scan_en repair, 00:25
+     - GDS
+     - +18.0
+     - 0
+     - +3.0
+     - none
+     - 0
+     - 131,721
+     - electrical.rst
+   * - CI run, commit 8ec84ad
+     - GDS and sign-off subset
+     - +18.4 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - none
+     - 0
+     - 131,419, 67.0%
+     - ci_first_pass.rst
