@@ -5,8 +5,9 @@ vet_engine: clock trunk plan
 clk_core enters the engine at the southwest corner, 4 um east of the core's
 lower left corner on M7, and passes the scan clock mux (u_clocking.u_core_mux,
 an AO22x2) before it reaches any register. The other ports of that mux
-(clk_scan and scan_mode) stand 1 um and 2 um further east, so clk_scan reaches
-the mux over as short a wire as clk_core and both modes see the same tree. About 27,000 flops and the 16 SRAM
+(clk_scan and scan_mode) stand 1 um and 2 um further east. clk_scan passes a
+BUFx12f port buffer on its way to the two clock muxes, so shift mode sees the
+same tree about 22 ps later than the functional mode. About 27,000 flops and the 16 SRAM
 macros sit behind four regional clock gates (ICGx4, one each for the lookup,
 tracker, buffer and control regions), and 32 flops stay ungated. This note
 derives the arrival at the hub, at each gate and at the sinks, which
@@ -34,7 +35,9 @@ names beyond the gates' region suffix.
   nearest to that tap, the region's enable flop among them. These are the
   free leaves.
 - Below each gate and each free leaf the tree builder makes a leaf tree, with
-  its wire estimated on M5 and a skew bound of 25 ps.
+  its wire estimated on M5 and a skew bound of 15 ps, from BUFx12f, BUFx16f
+  and BUFx24 cells only. Left to choose, the builder also took BUFx4 to BUFx10
+  cells, which put the latest sinks 8 to 15 ps later.
 - The SRAM clock pins are taken off the gated nets before the tree is built,
   because the tree builder would give them a tree of their own. Afterwards each
   macro is driven by a copy of the leaf buffer nearest to its pins, placed at
@@ -172,6 +175,12 @@ plan tolerance      25
 
 Known weaknesses
 ----------------
+
+- In shift mode the clk_scan port buffer adds about 22 ps ahead of the mux, so
+  the latest sink is about 22 ps later than in the functional mode and over
+  the 380 ps limit (listed in ``signoff/pending``). Sign-off asks for a buffer
+  at every port that switches, and clk_scan is a plain input in the functional
+  mode.
 
 - The estimate of the leaf trees runs 10 to 25 ps late against the routed
   design, and the model above follows the estimate. Routed region means

@@ -331,8 +331,12 @@ foreach port $other_clock_pins {
   put_cell $other_mux [expr {$mux_x + 2.0 * [dict size $other_muxes]}] $mux_y
   lappend leaf_nets [[output_net $other_mux] getName]
 }
+set leaf_options {}
+if {[llength $leaf_buffer_cells] > 0} {
+  lappend leaf_options -buf_list $leaf_buffer_cells
+}
 clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew $leaf_max_skew -no_gate_clones \
-  -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter
+  -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter {*}$leaf_options
 
 # SRAM CLOCK PINS ON THE LEAVES
 # Each macro gets a copy of the leaf cell nearest to its clock pins, placed

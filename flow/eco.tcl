@@ -133,6 +133,11 @@ foreach inst $locked {
 }
 check_placement
 
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement
+
 # REROUTE
 foreach name [lsort -unique $touched_nets] {
   set wire [[$block findNet $name] getWire]
@@ -144,11 +149,6 @@ global_route -end_incremental -congestion_report_file $results/congestion_$mode.
 detailed_route -output_drc $results/drc_$mode.rpt -droute_end_iter $route_iterations \
   -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1] \
   -droute_time_limit $route_time_limit
-
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement
 
 # SAVE
 set output [file rootname $::env(OUTPUT)]

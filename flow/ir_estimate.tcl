@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS)
-set out $results/ir
+set out $results
 file mkdir $out
 
 read_db $::env(INPUT)

@@ -35,31 +35,18 @@ save_stage stitched
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, after stitching so that
 # the scan ports get one too. scan_en and scan_mode are held by case analysis
-# in both modes and are left out, as are the clock ports with their muxes.
+# in both modes and are left out, as are clk_core and clk_ring, which are
+# clocks of the functional constraints. clk_scan is not one there, so it gets
+# a buffer that drives both clock muxes.
 buffer_ports -inputs
 buffer_ports -outputs
 
-# clk_scan is a clock in shift mode only, so the buffer that it gets here is
-# taken out again. It would delay the scan clock by about 20 ps against the
-# core clock at the muxes.
+# The scan clock's buffer is made strong, because in shift mode its delay adds
+# to the insertion delay of the whole core tree
 set block [ord::get_db_block]
-foreach name $unbuffered_ports {
-  set port_net [[$block findBTerm $name] getNet]
-  foreach iterm [$port_net getITerms] {
-    set buffer [$iterm getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set buffered_net [[$buffer findITerm Y] getNet]
-    foreach load [$buffered_net getITerms] {
-      if {[$load getInst] ne $buffer} {
-        $load disconnect
-        $load connect $port_net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffered_net
-  }
+set test_clock_net [[$block findBTerm $test_clock_port] getNet]
+foreach iterm [$test_clock_net getITerms] {
+  [$iterm getInst] swapMaster [[ord::get_db] findMaster $test_clock_buffer_cell]
 }
 
 # GLOBAL PLACEMENT

@@ -100,15 +100,18 @@ report_timing_summary "shift mode repaired"
 check_antennas
 repair_antennas -jumper_only
 
+# FILL
+# Decap and filler cells go in before detailed routing, so that the router
+# keeps its wires clear of the decaps' first metal
+filler_placement $filler_cells
+global_connect
+check_placement
+
 # DETAILED ROUTE
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $route_iterations \
   -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer [lindex [split $routing_layers -] 1] \
   -droute_time_limit $route_time_limit
 
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement
 check_antennas
 
 # SAVE

@@ -97,7 +97,8 @@ set place_max_utilization 0.75
 set routing_layers M2-M7
 set clock_wire_layer M5
 set sdc_file constraints/func.sdc
-set unbuffered_ports {clk_scan}      ;# clocks that the functional constraints do not name
+set test_clock_port clk_scan
+set test_clock_buffer_cell BUFx12f_ASAP7_75t_L
 
 # CLOCK TREE
 set fast_libs [list \
@@ -122,9 +123,10 @@ set pad_step 20.0                    ;# ps, first guess of one pad buffer at SS
 set pad_limit 16
 set balance_offset 10                ;# ps at SS, pads aim this far under the latest estimated region mean
 set balance_sample 200               ;# sinks timed for a group's mean arrival
-set leaf_max_skew 25
+set leaf_max_skew 15
 set leaf_cluster_size 64
 set leaf_cluster_diameter 60          ;# um
+set leaf_buffer_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} ;# strong cells only, fewer levels
 set post_tree_slew_margin 10          ;# percent of the slew limit, in repair after the tree
 set setup_margin 0
 set hold_margin 5                    ;# ps
@@ -138,7 +140,8 @@ set route_congestion_iterations 100
 set route_iterations 64
 set route_time_limit 3600            ;# s of wall time for detailed routing
 set bounded_hold_uncertainty 23      ;# ps in shift-mode repair, the SDC's 8 and 15 for extraction
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO
 set eco_hold_margin 5                ;# ps at FF on extracted wires, for pins that miss hold
