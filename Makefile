@@ -16,6 +16,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -154,22 +154,42 @@ budget to itself.
 Hand-off views
 ==============
 
-The top-level Makefile builds each view from the routed database, so every
-view comes from one checkout:
+``make views`` writes every view into ``build/vet_engine/views/`` from the
+final stage's database, so all of them come from one checkout and one layout.
+Each mode and each corner is written in a session of its own.
 
-========  ======================================================================
-View      Content
-========  ======================================================================
-GDS       Layout of the block, merged with the standard cells. The 16 SRAM
-          macros are black boxes.
-LEF       Abstract: outline, pins with layers and positions, blockages, and the
-          M8 and M9 supply pins
-Liberty   Timing model of the block at SS (0.63 V, 100 C) and FF, func mode
-Netlist   Gate-level Verilog after routing, with the macro instances
-SPEF      Parasitics of the routed block
-SDC       The block's constraints by mode (func, shift): clocks, port delays,
-          driver and load
-========  ======================================================================
+=========================  =====================================================
+File                       Content
+=========================  =====================================================
+vet_engine.gds             Layout merged with the standard cells. The 16 SRAM
+                           macros are empty references.
+vet_engine.lef             Abstract: outline, signal pins on their edges, VDD
+                           and VSS on the M8 and M9 straps, M1 to M9 blocked
+                           over the whole block
+vet_engine.v               Routed netlist with the macro instances, fill and
+                           tap cells, without supply connections
+vet_engine_slow.lib        Timing model at SS (0.63 V, 100 C), func mode
+vet_engine_fast.lib        Timing model at FF (0.77 V, 0 C), func mode
+vet_engine_slow.spef,      Parasitics of the routed block. The kit has one set
+vet_engine_fast.spef       of extraction rules, so the two files are equal.
+vet_engine_func.sdc,       Constraints of each mode as resolved on the routed
+vet_engine_shift.sdc       block, with no sourced helper
+views.sha256               Checksums of the files above, written last
+=========================  =====================================================
+
+Notes for the top level:
+
+- Each Liberty file is written with only its own corner loaded. With both
+  corners in one session the FF model took the SS minimum period of clk_core.
+- The models are timed from a copy of the functional constraints without the
+  port driving cell, which the model would otherwise count into every arc.
+- The models' delay arcs carry no derate, while their setup and hold arcs
+  include the block's. The top must put the 5% cell-delay derate on the block
+  instance too, and no check derate.
+- The models leave out the bounds and hold false paths between clk_core and
+  clk_ring, so they may be tighter than the block.
+- The LEF blocks every layer over the block. The top reaches VDD and VSS on
+  the M8 and M9 straps.
 
 The SRAMs are the kit's fakeram_256x64 (remap cache, eight) and
 fakeregfile_64x64 (check-line buffer, eight). They have LEF, Liberty and

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+set final_dir $::env(FINAL_DIR)
+if {$corner ni $corners} {
+  error "corner $corner is not one of $corners"
+}
+
+# READ
+# Only this corner is loaded. With both corners in one session the fast view
+# took slow-corner figures (the minimum period of clk_core, 829 ps for 557),
+# and can take the slow clock-to-output, which hides hold misses at the top.
+define_corners $corner
+foreach lib [set ${corner}_libs] {
+  read_liberty -corner $corner $lib
+}
+read_db $final_dir/$design_name.odb
+read_spef -corner $corner $final_dir/${design_name}_$corner.spef
+
+# CONSTRAINTS OF THE MAIN MODE
+# The model counts the driving cell of the clock port into every arc (about
+# 25 ps), so it is timed from a copy of the mode's SDC without set_driving_cell.
+lassign $mode_sdc mode sdc
+set source [open $sdc]
+set lines [split [read $source] "\n"]
+close $source
+file mkdir $results/run
+set model_sdc $results/run/${mode}_model.sdc
+set copy [open $model_sdc w]
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {[string index [string trimright $line] end] eq "\\"} {
+      error "$sdc: set_driving_cell continues on the next line, which the copy cannot drop"
+    }
+    incr dropped
+    continue
+  }
+  puts $copy $line
+}
+close $copy
+puts "VIEW $corner timed from $sdc less $dropped set_driving_cell lines"
+
+set ::clock_tree_built 1
+source $model_sdc
+set_propagated_clock [all_clocks]
+
+# TIMING MODEL
+write_timing_model -corner $corner -library_name ${design_name}_$corner -cell_name $design_name \
+  $results/${design_name}_$corner.lib
