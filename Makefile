@@ -159,10 +159,19 @@ check-cases:
 	             "check_vt.py --max-slvt 28 tests/cases/vt_slvt.v" \
 	             "check_vt.py --max-slvt 28 tests/cases/vt_slvt.def" \
 	             "check_vt.py --max-slvt 28 tests/cases/vt_unparsed.def" \
-	             "check_clock.py --reports tests/cases/check_clock_bad --plan doc/trunk_plan.rst"; do \
+	             "check_clock.py --reports tests/cases/check_clock_bad --plan doc/trunk_plan.rst" \
+	             "power_sources.py tests/cases/power_sources_unparsed.txt /dev/null" \
+	             "power_sources.py tests/cases/power_sources_one_net.txt /dev/null"; do \
 	  if python3 scripts/$$case > /dev/null 2>&1; then echo "FAIL: $$case passed"; exit 1; fi; \
 	  echo "caught: $$case"; \
 	done
+
+# SUPPLY FEED POINTS
+# Sign-off feeds the grid at the points under the bumps that the IR estimate
+# places; signoff/power_sources.toml is generated from them and committed
+.PHONY: power-sources
+power-sources: $(BUILD_DIR)/place/ir/VDD.txt
+	python3 scripts/power_sources.py $(BUILD_DIR)/place/ir/sources.txt signoff/power_sources.toml
 
 # SIGN-OFF STEPS
 SIGNOFF_CONFIG := signoff/vet_engine.toml

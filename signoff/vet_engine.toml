@@ -1,4 +1,4 @@
-include = "signoff/vet_engine.limits.toml"
+include = ["signoff/vet_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
