@@ -179,7 +179,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: check-function check-early check-layout
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 check-early: $(BUILD_DIR)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early

@@ -19,7 +19,9 @@ set site_name asap7sc7p5t
 # FLOORPLAN
 set core_utilization 0.63            ;# cells after the scan swap, and macros, over the core
 set core_aspect 1.2                  ;# width over height
-set core_size {}                     ;# {width height} in um, fixes the outline once frozen
+# The outline was frozen with the RTL, from the synthesized cell area, scan
+# growth and macros at 63% utilization and 1.2:1 (runs/rtl_freeze.rst)
+set core_size {221.400 184.680}      ;# {width height} in um
 set core_margin 1.08                 ;# die edge to core edge, four rows
 set macro_halo 2.0
 set remap_pin_channel 10.0           ;# between the two ways of a bank
