@@ -32,6 +32,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# UNREAD INPUTS
+# A request names a 64-byte data line, so the byte offset within the line
+# has no use in the engine.
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "req_addr[5:0] is the byte offset within the 64-byte data line, which the check word does not depend on"
+
+# CLOCK CROSSINGS
+# clk_ring and clk_core are asynchronous. Each direction of the command
+# handshake has one toggle, taken through a two-flop synchronizer, and the
+# command words beside it are held from the toggle flip until the next command.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ct_cmd_toggle", "u_ring.rn_cmd_toggle"]
+reason = "handshake toggles, one each way, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.rn_cmd_op", "u_ring.rn_cmd_payload"]
+reason = "command words held by the ring side from its toggle flip until the core answers, and read by the core only after the synchronized toggle has flipped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.command_status", "u_control.u_regs.command_rdata"]
+to = ["u_ring.answer_status", "u_ring.write_rdata", "u_ring.answer_rdata"]
+reason = "answer words loaded one clk_core cycle before the core toggle flips, and taken by the ring side only once the synchronized toggle agrees"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocking.u_core_reset_sync.stage1"]
+reason = "asynchronous core reset pin, synchronized in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clocking.u_ring_reset_sync.stage1"]
+reason = "asynchronous ring reset pin, synchronized in clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_core_reset_sync.stage2", "u_clocking.u_ring_reset_sync.stage2"]
+reason = "each domain's synchronized reset is synchronized again in the other domain, where it clears that side's half of the command handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.answer_rdata[16]"]
+to = ["scan_out"]
+reason = "the last flop of the ring-domain scan chain drives scan_out[15], which carries data only in shift mode, where clk_scan clocks both trees"
+
 # PORTS
 # The specification gives the scan ports a budget in shift mode only. In
 # functional mode they carry no data and get a 100 ps outside budget.
