@@ -13,6 +13,10 @@ PLACE_DIR := $(BUILD_DIR)/place
 
 settings_of = awk '/^\# [A-Z ]+$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(PD_SETTINGS)
 
+# Stamps name the files under the build folder by their place inside it, so a
+# stage does not rerun when the same content is built in another folder
+strip_build = sed 's|  $(BUILD_DIR)/|  |'
+
 define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -26,7 +30,7 @@ endef
 # FLOORPLAN
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl; \
+	@{ sha256sum $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|FLOORPLAN|PINS|SCAN|TRIALS); \
 	   echo "CORE_SIZE=$(CORE_SIZE)"; } > $@.new
 	$(refresh_stamp)
@@ -40,7 +44,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 # POWER GRID
 $(PDN_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(FLOORPLAN_DIR)/inputs.sha256 flow/pdn.tcl; \
+	@{ sha256sum $(FLOORPLAN_DIR)/inputs.sha256 flow/pdn.tcl | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|POWER GRID|TRIALS); } > $@.new
 	$(refresh_stamp)
 
@@ -52,7 +56,7 @@ pdn: $(PDN_DIR)/$(TOP).odb
 # PLACEMENT
 $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(PDN_DIR)/inputs.sha256 flow/place.tcl flow/scan_stitch.tcl $(SDC_FUNC); \
+	@{ sha256sum $(PDN_DIR)/inputs.sha256 flow/place.tcl flow/scan_stitch.tcl $(SDC_FUNC) | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|SCAN|PLACEMENT|TRIALS); } > $@.new
 	$(refresh_stamp)
 
@@ -97,7 +101,7 @@ GDS_ALLOW_EMPTY := fake.*
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(PLACE_DIR)/inputs.sha256 flow/cts.tcl $(SDC_FUNC); \
+	@{ sha256sum $(PLACE_DIR)/inputs.sha256 flow/cts.tcl $(SDC_FUNC) | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|PINS|PLACEMENT|CLOCK TREE|TRIALS); } > $@.new
 	$(refresh_stamp)
 
@@ -111,7 +115,7 @@ cts: $(CTS_DIR)/$(TOP).odb
 # ROUTING
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(CTS_DIR)/inputs.sha256 flow/route.tcl $(SDC_FUNC); \
+	@{ sha256sum $(CTS_DIR)/inputs.sha256 flow/route.tcl $(SDC_FUNC) | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|TRIALS); } > $@.new
 	$(refresh_stamp)
 
@@ -127,7 +131,7 @@ route: $(ROUTE_DIR)/$(TOP).odb
 # mode is timed on the last extraction as in the final stage
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+	@{ sha256sum $(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|ECO|FINAL|TRIALS); } > $@.new
 	$(refresh_stamp)
 
@@ -155,7 +159,7 @@ eco: $(ECO_DIR)/$(TOP).odb
 # in the kit and stay empty, as GDS_ALLOW_EMPTY lets them
 $(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_DIR)/inputs.sha256 flow/final.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+	@{ sha256sum $(ECO_DIR)/inputs.sha256 flow/final.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|PINS|PLACEMENT|CLOCK TREE|FINAL|TRIALS); \
 	   echo "GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)"; } > $@.new
 	$(refresh_stamp)

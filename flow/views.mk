@@ -12,7 +12,7 @@ VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).gds FORCE
 	@mkdir -p $(@D)/run
-	@{ sha256sum $(FINAL_DIR)/inputs.sha256 flow/views.tcl flow/views_liberty.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+	@{ sha256sum $(FINAL_DIR)/inputs.sha256 flow/views.tcl flow/views_liberty.tcl $(SDC_FUNC) $(SDC_SHIFT) | $(strip_build); \
 	   $(call settings_of,DESIGN AND KIT|CLOCK TREE|FINAL|TRIALS); } > $@.new
 	$(refresh_stamp)
 
