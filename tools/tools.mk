@@ -80,3 +80,7 @@ FORCE:
 # SCAN SHIFT SIMULATION
 # Four-state run from X with the kit's cell models and no timing checks
 SCAN_SIM = poppy sim --threads 4 --build-threads 4 -nospecify --top vet_scan_tb --seed $(SCAN_SEED)
+
+# FOUR-STATE RESET SIMULATION
+# The bench gives its delays in ns literals and sets no time unit of its own
+RESET_X_SIM = poppy sim --threads 4 --timescale 1ns/1ps --top vet_reset_x_tb
