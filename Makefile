@@ -135,6 +135,37 @@ scan-shift-cases: $(SCAN_DIR)/inputs.sha256
 	  echo "caught: $$case"; \
 	done
 
+# FOUR-STATE RESET SIMULATION
+# From all-X flops, with the inputs held at zero, unknown and random values, no
+# control output may be unknown once the resets have ended
+RESET_X_DIR ?= $(BUILD_DIR)/reset_x
+RESET_X_RTL ?= $(RTL_FILES)
+RESET_X_RUNS := zero:1 unknown:2 random:3
+RESET_X_CASES := $(wildcard tests/cases/reset_x_*.patch)
+
+.PHONY: reset-x reset-x-cases
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@for run in $(RESET_X_RUNS); do \
+	  inputs=$${run%%:*}; seed=$${run##*:}; log=$(RESET_X_DIR)/$${inputs}_$$seed.log; \
+	  $(RESET_X_SIM) --seed $$seed $(RESET_X_RTL) $(MACRO_MODELS) $(CELL_MODELS) tests/reset_x/vet_reset_x_tb.sv \
+	    +inputs=$$inputs > $$log 2>&1; status=$$?; \
+	  echo "inputs $$inputs, seed $$seed: $$(grep -h '^RESET X' $$log || echo 'no verdict')"; \
+	  test $$status -eq 0 && grep -q '^RESET X PASS' $$log || exit 1; \
+	done
+
+# Each patch leaves a control register without its reset, which must fail
+reset-x-cases:
+	@for case in $(RESET_X_CASES); do \
+	  name=$$(basename $$case .patch); copy=$(RESET_X_DIR)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < $$case || exit 1; \
+	  if $(MAKE) --no-print-directory reset-x RESET_X_DIR=$$copy/runs \
+	       RESET_X_RTL="$(addprefix $$copy/,$(RTL_FILES))"; then \
+	    echo "FAIL: $$case passed"; exit 1; \
+	  fi; \
+	  echo "caught: $$case"; \
+	done
+
 # LAYOUT PICTURE
 # The open tool draws it from the final DEF; runs/layout.png is committed from here
 .PHONY: layout-picture
@@ -194,7 +225,7 @@ check-layout: $(BUILD_DIR)/final/$(TOP).gds
 # Every step runs even after a failure, so one landing shows all that is open.
 # Sign-off judges its own open items against signoff/pending; an own check that
 # fails counts as open only where signoff/pending lists its step by name.
-CHECK_STEPS := check-function final equiv scan-shift scan-shift-cases check-early check_floorplan \
+CHECK_STEPS := check-function reset-x reset-x-cases final equiv scan-shift scan-shift-cases check-early check_floorplan \
   check-layout check-gating check-vt check_clock check-cases
 
 .PHONY: check
