@@ -55,9 +55,9 @@ Notes on the grid:
 Feed points
 -----------
 
-Each rail is fed from bumps on a 40 um square pitch, with the VSS array offset by half a pitch in both directions. A bump is modelled as a 16 um pad: every M9 strap of its own rail that lies under the pad is fed at four points, 6 and 2 um above and below the bump centre. The feed points are written by ``flow/ir_estimate.tcl`` into ``ir/sources.txt`` of the placement stage, as ``NET M9 x y`` lines, which is the form sign-off takes as ``power.sources``.
+Each rail is fed from bumps on a 30 um square pitch, with the VSS array offset by half a pitch in both directions. The VDD array starts a quarter pitch in from the core's lower left corner and the VSS array three quarters, so no core edge lies more than three quarters of a pitch from a bump of either rail. A bump is modelled as a 16 um pad: every M9 strap of its own rail that lies under the pad is fed at four points, 6 and 2 um above and below the bump centre. The feed points are written by ``flow/ir_estimate.tcl`` into ``sources.txt`` of the IR stage, as ``NET M9 x y`` lines, and ``make power-sources`` turns them into ``signoff/power_sources.toml``, which the sign-off configuration includes as ``power.sources``.
 
-Bump centres, in um, are the same at the first outline (core 224.964 x 187.650 um) and at the current one (core 221.400 x 184.680 um, die 223.560 x 186.840 um):
+Bump centres at the frozen outline (core 221.400 x 184.680 um, die 223.560 x 186.840 um), in um:
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +66,39 @@ Bump centres, in um, are the same at the first outline (core 224.964 x 187.650 u
      - x
      - y
    * - VDD
-     - 21.1, 61.1, 101.1, 141.1, 181.1, 221.1
-     - 21.1, 61.1, 101.1, 141.1, 181.1
+     - 8.6, 38.6, 68.6, 98.6, 128.6, 158.6, 188.6, 218.6
+     - 8.6, 38.6, 68.6, 98.6, 128.6, 158.6
    * - VSS
-     - 41.1, 81.1, 121.1, 161.1, 201.1
-     - 41.1, 81.1, 121.1, 161.1
+     - 23.6, 53.6, 83.6, 113.6, 143.6, 173.6, 203.6
+     - 23.6, 53.6, 83.6, 113.6, 143.6, 173.6
 
-That gives 30 VDD and 20 VSS bumps. The positions move with the outline until it is frozen at RTL freeze.
+That gives 48 VDD and 42 VSS bumps, fed at 264 and 240 points.
+
+Why 30 um
+~~~~~~~~~
+
+The first arrays had a 40 um pitch, with VDD at half a pitch from the corner (30 VDD and 20 VSS bumps). The whole sign-off run on the layout of commit 300b311 (``runs/signoff_record.rst``) measured 113.6 mW on the workload at the typical corner, against the 90 mW that the plan assumed, and read a drop of 3.10% on VDD and 3.42% on VSS with those feed points. The worst points were the supply pins of the check-line buffer macros and, on VSS, the cells of the southwest corner, 40 um from the nearest VSS bump. We ran sign-off's own solver script again on the same layout and power with other feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - VDD drop
+     - VSS drop
+   * - 40 um pitch, VDD at half a pitch (sign-off run)
+     - 3.10%
+     - 3.42%
+   * - 40 um pitch, VDD at a quarter pitch
+     - 3.27%
+     - 3.25%
+   * - 30 um pitch, VDD at a quarter pitch
+     - 2.86%
+     - 2.48%
+   * - 40 um pitch, quarter, and M5 macro straps at 2.16 um (other layout)
+     - 1.87%
+     - 2.69%
+
+Denser M5 straps over the macros gave the lowest VDD drop, but they changed the placement, and the clock tree of that layout missed the 380 ps insertion limit by 8.7 ps. The 30 um bump pitch leaves the layout as it is, so it was taken. Its VDD margin is small, and the macro straps are the next step if the drop rises.
 
 Early static drop
 -----------------
@@ -105,6 +131,8 @@ These figures are estimates. They rest on an area-spread power, on the typical-o
 
 Known gaps
 ----------
+
+- The early estimate reads far below sign-off. On the current placement with the 30 um arrays it gives 0.98% on VDD and 0.83% on VSS, against 2.86% and 2.48% from sign-off's solver on the routed layout at the measured power. It spreads 90 mW by cell area and feeds the macros as if their pin rails were joined over their whole length, so it serves only to compare grids.
 
 - The solver reports that the supply pin metal of the eight 64x64 macros is joined to the grid over only part of its area (PSM-9101). The drop inside those macros is therefore taken as if the pins were joined, which sign-off may not do.
 - Ten rail segments beside the remap and lane macros have no via to the straps within two strap pitches (PDN-0257).

@@ -67,8 +67,13 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha256
 place: $(PLACE_DIR)/$(TOP).odb
 
 # EARLY IR ESTIMATE
-$(PLACE_DIR)/ir/VDD.txt: $(PLACE_DIR)/$(TOP).odb flow/ir_estimate.tcl
+$(PLACE_DIR)/ir/inputs.sha256: $(PLACE_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
+	@{ sha256sum $(PLACE_DIR)/inputs.sha256 flow/ir_estimate.tcl | $(strip_build); \
+	   $(call settings_of,DESIGN AND KIT|POWER GRID|IR ESTIMATE|TRIALS); } > $@.new
+	$(refresh_stamp)
+
+$(PLACE_DIR)/ir/VDD.txt: $(PLACE_DIR)/ir/inputs.sha256
 	$(call run_stage,INPUT=$(PLACE_DIR)/$(TOP).odb,flow/ir_estimate.tcl)
 
 ir: $(PLACE_DIR)/ir/VDD.txt

@@ -41,7 +41,10 @@ puts [format "IR power %.1f mW: macros %.1f mW, cells %.1f mW" $power_total_mw $
 
 # FEED POINTS
 # Each rail has bumps on a square pitch, VSS offset by half a pitch in both
-# directions; a bump feeds the M9 straps of its net under its pad at four points
+# directions. VDD starts a quarter pitch in from the core's lower left corner
+# and VSS three quarters, so no edge of the core lies more than three quarters
+# of a pitch from a bump of either rail. A bump feeds the M9 straps of its net
+# under its pad at four points.
 proc strap_centers {net_name layer} {
   set centers {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -68,8 +71,8 @@ foreach net {VDD VSS} shift {0.0 0.5} {
   set straps [strap_centers $net M9]
   set file [open $out/$net.vsrc w]
   set count 0
-  for {set y [expr {$core_ly + $bump_pitch * (0.5 + $shift)}]} {$y < $core_uy} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$core_lx + $bump_pitch * (0.5 + $shift)}]} {$x < $core_ux} {set x [expr {$x + $bump_pitch}]} {
+  for {set y [expr {$core_ly + $bump_pitch * (0.25 + $shift)}]} {$y < $core_uy} {set y [expr {$y + $bump_pitch}]} {
+    for {set x [expr {$core_lx + $bump_pitch * (0.25 + $shift)}]} {$x < $core_ux} {set x [expr {$x + $bump_pitch}]} {
       incr count
       foreach strap $straps {
         if {abs($strap - $x) > $bump_size / 2.0} {

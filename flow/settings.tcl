@@ -87,8 +87,10 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3             ;# kohm/um, from the extraction rules; the platform leaves M8 and M9 at zero
 set m9_resistance 8.9e-3
+
+# IR ESTIMATE
 set supply_volts 0.7
-set bump_pitch 40.0                  ;# VDD and VSS bumps alternate on this pitch
+set bump_pitch 30.0                  ;# VDD and VSS bumps alternate on this pitch
 set bump_size 16.0
 set power_total_mw 90.0
 set power_macro_mw {fakeram_256x64 3.0 fakeregfile_64x64 2.0}
