@@ -25,8 +25,16 @@ clk_core   southwest corner pin        851 ps from the controller's clock spine.
                                        block's mean internal arrival.
 clk_ring   south edge                  10 ns, asynchronous to clk_core, the
                                        same clock for every engine on one ring
-clk_scan   south edge                  10 ns, used only with scan_mode = 1
+clk_scan   south edge                  10 ns, used only with scan_mode = 1.
+                                       It passes a port buffer before the
+                                       clock mux, so the tree is about 22 ps
+                                       later in shift mode.
 =========  ==========================  =========================================
+
+On the current layout the latest clk_core sink is at 372.9 ps at SS and
+249.5 ps at FF, with 43.1 ps and 34.7 ps of skew (``make check_clock`` on the
+layout of commit 300b311). In shift mode the latest sink is at 394.3 ps at SS,
+which is listed as open.
 
 clk_core and clk_ring must both run during either reset, because the block's
 flops have synchronous reset only.

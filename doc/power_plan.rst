@@ -77,7 +77,7 @@ That gives 48 VDD and 42 VSS bumps, fed at 264 and 240 points.
 Why 30 um
 ~~~~~~~~~
 
-The first arrays had a 40 um pitch, with VDD at half a pitch from the corner (30 VDD and 20 VSS bumps). The whole sign-off run on the layout of commit 300b311 (``runs/signoff_record.rst``) measured 113.6 mW on the workload at the typical corner, against the 90 mW that the plan assumed, and read a drop of 3.10% on VDD and 3.42% on VSS with those feed points. The worst points were the supply pins of the check-line buffer macros and, on VSS, the cells of the southwest corner, 40 um from the nearest VSS bump. We ran sign-off's own solver script again on the same layout and power with other feed points:
+The first arrays had a 40 um pitch, with VDD at half a pitch from the corner (30 VDD and 20 VSS bumps). The whole sign-off run on the layout of commit 300b311 (``runs/signoff_record.rst``) measured 153.6 mW on the workload at the typical corner, against the 90 mW that the plan assumed, and read a drop of 3.10% on VDD and 3.42% on VSS with those feed points. The cells take 49.9 mW, close to the 50 mW planned. The macros take 103.7 mW, because sign-off adds the specification's 3 mW and 2 mW per macro to the 63.8 mW that the macros' Liberty models give on the workload (5.3 mW for each 64x64 macro and 2.7 mW for each 256x64 macro). The drop is therefore judged at more macro power than the specification states, which we leave as it is, since it only adds margin. The worst points were the supply pins of the check-line buffer macros and, on VSS, the cells of the southwest corner, 40 um from the nearest VSS bump. We ran sign-off's own solver script again on the same layout and power with other feed points:
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The first arrays had a 40 um pitch, with VDD at half a pitch from the corner (30
    * - 40 um pitch, VDD at a quarter pitch
      - 3.27%
      - 3.25%
-   * - 30 um pitch, VDD at a quarter pitch
+   * - 30 um pitch, VDD at a quarter pitch (sign-off ``--only power,ir`` too)
      - 2.86%
      - 2.48%
    * - 40 um pitch, quarter, and M5 macro straps at 2.16 um (other layout)

@@ -92,3 +92,39 @@ reasons.
      - 0
      - 131,419, 67.0%
      - ci_first_pass.rst
+   * - first whole sign-off run, 02:55 (stopped at 93 min)
+     - sign-off, 25 of 34 checks reported
+     - met
+     - 0
+     - -1.4 (sign-off)
+     - none
+     - 0 (sign-off)
+     - 131,721
+     - signoff_first_pass.rst
+   * - decap fill, scan clock buffer, leaf trees (pd3 to tAC), 03:17 to 03:50
+     - GDS
+     - +18.2
+     - 0
+     - +4.0
+     - none
+     - 0
+     - 132,811, 67%
+     - fill_and_clock.rst
+   * - whole sign-off run, layout of 300b311, 04:26
+     - sign-off, FAIL (ir), mutants open
+     - +32.1 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - none
+     - 0 (sign-off)
+     - 132,795, 67.2%
+     - signoff_record.rst
+   * - sign-off power and ir, 30 um bump arrays, same layout, 06:07
+     - sign-off (power, ir)
+     -
+     -
+     -
+     -
+     -
+     - 132,795
+     - signoff_record.rst

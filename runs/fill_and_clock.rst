@@ -9,14 +9,16 @@ own on its extraction, and the clock figures come from
 Fill
 ----
 
-The layout of the CI run held 532,048 instances, of which 392,923 were
-one- and two-site fillers. The whole sign-off run on an earlier layout of the
-same size spent 10 to 12 minutes on each of the grid and LVS checks. To cut
-the instance count, fill now uses the kit's decap cells (DECAPx1 to DECAPx10) ahead of the two
+The layout of 00:32 UTC held 532,048 instances, of which 392,923 were
+one- and two-site fillers, and the first whole sign-off run spent 10 to 12
+minutes on each of its grid and LVS checks. To cut the instance count, fill
+now uses the kit's decap cells (DECAPx1 to DECAPx10) ahead of the two
 fillers. Decaps carry first-metal shapes, so they go in before detailed
 routing (and before the ECO's reroute), where the router sees them. The
 layout then holds 273,157 instances, 132,942 of them fill, and detailed
-routing still ends with 0 violations.
+routing still ends with 0 violations. In the whole sign-off run on the new layout the
+grid check took 147 s against 692 s before; LVS took 700 s against 622 s, with
+six checks running at once instead of two.
 
 Scan clock buffer
 -----------------

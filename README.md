@@ -2,38 +2,39 @@
 
 vet_engine is the virtualized-ECC translation engine of one HBM channel in a GPU memory controller. For every read or write of a 64-byte data line it finds the check line that holds the line's 64-bit check word, orders the access against others to the same check line, and moves whole check lines over four credit-based channel ports, one per channel group of the stack. A remap cache in eight SRAM macros maps data pages to check pages, a 64-slot tracker with a 64-line check-line buffer merges check words, and a migration sequencer moves check pages between channel groups under a page lock. Configuration and migration commands arrive on a daisy-chained register ring on their own clock.
 
-The block is one flat level in ASAP7 with clk_core at 851 ps: 114,747 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.6 x 186.8 um die. The routed layout holds 131,419 cells at 67% utilization.
+The block is one flat level in ASAP7 with clk_core at 851 ps: 114,747 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 132,811 cells at 67% utilization, with decap and filler cells in the rest of the rows.
 
 ![Routed layout: remap macros west, buffer macros east, clock nets](runs/layout.png)
 
-**vet_engine is not signed off.** It is placed, routed and streamed to GDS, and the checks that CI runs pass or are listed, but the whole sign-off run has not been made. Open items stand in `signoff/pending`: the mutant score (23 of 30 over all modules) and the unbuffered clk_scan port. The runs and their records are in `runs/`.
+**vet_engine is not signed off.** The whole sign-off run on the frozen layout (`runs/signoff_record.rst`) ended SIGNOFF FAIL on the static drop (3.10% VDD, 3.42% VSS, limit 3%). Once the feed points moved to 30 um bump arrays, the power and IR checks passed on the same layout (2.86%, 2.48%); no whole run has been made since. Open items stand in `signoff/pending`: the mutant score (23 of 30 over all modules) and the shift-mode insertion delay (394.3 ps against 380 ps). The runs and their records are in `runs/`.
 
 ## Targets and results
 
-Figures below come from the CI run of commit 8ec84ad (`make check` on a clean checkout, 2026-12-24; `runs/ci_first_pass.rst`) unless a row names another run. The sign-off subset that CI runs covers placement, macros, grid, routing, slack and electrical rules on the routed layout, and the constraint checks on the placed one. Coverage, gate-level simulation, crossings, power, static drop, DRC and LVS wait for the whole sign-off run. Timing of paths through the SRAM macros rests on their typical-only models, so those slacks are estimates.
+Figures below come from the layout of commit 300b311 (`make final`, 2026-12-24 04:26 UTC), the flow's own reports and the project's checks on it, and the whole sign-off run on that layout (`runs/signoff_record.rst`), unless a row names another source. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup at SS, func (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +18.4 ps (worst path on the ring crossing bound) | CI run |
-| hold at FF, func and shift (sign-off) | at least 0 | +3.7 ps, +3.4 ps | CI run |
-| placed setup at SS, ideal clocks | within 5% of the period (-43 ps) | -35.8 ps, on the ring-to-core crossing | CI run |
-| clk_core insertion delay, flops and macros | at most 380 ps | 371.9 ps SS, 247.7 ps FF | CI run, `make check_clock` |
-| clk_core skew | at most 60 ps | 34.2 ps SS, 28.9 ps FF | CI run |
-| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 23.6 ps (control mean, SS) | CI run, `doc/trunk_plan.rst` |
-| flops behind clock gates | at least 90% | 98.39% | CI run, `make check-gating` |
-| SLVT share of cells | at most 28% | 0% | CI run, `make check-vt` |
-| sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | CI run, bench |
-| remap hit to channel port | at most 9 cycles | 8 | CI run, bench |
-| static IR drop per rail | at most 3% | 2.52% VDD, 2.08% VSS (estimate at placement) | `doc/power_plan.rst` |
-| starting utilization, outline 1.2:1 | 63% | 62.9%, core 221.4 x 184.7 um | CI run |
-| synthesized cells at 64 slots | about 80,000 planned | 114,747 (planned size corrected in `doc/spec.rst`) | CI run |
-| router DRC, overflow | none | 0 markers, no overflow | CI run |
-| equivalence, scan chains | proved, flushed | both proofs pass, 16 chains pass | CI run |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 23 of 30 (open), 15 of 20 | CI bench step on a9f7a92 |
+| setup at SS, func and shift (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +32.1 ps func (scan_in[15] into the ring chain under the 851 ps crossing bound), +5.52 ns shift | sign-off |
+| hold at FF, func and shift (sign-off) | at least 0 | +7.5 ps func, +1.1 ps shift | sign-off |
+| setup and hold, router's own extraction | at least 0 | +18.2 ps SS, +4.0 ps FF func, +3.2 ps FF shift | `make final` |
+| clk_core insertion delay, flops and macros | at most 380 ps | 372.9 ps SS and 249.5 ps FF in func; 394.3 ps SS in shift (open) | `make check_clock` |
+| clk_core skew | at most 60 ps | 43.1 ps SS, 34.7 ps FF | `make check_clock` |
+| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 20.4 ps (lookup mean, SS) | `make check_clock`, `doc/trunk_plan.rst` |
+| flops behind clock gates | at least 90% | 98.39% | `make check-gating` |
+| SLVT share of cells | at most 28% | 0% | `make check-vt` |
+| sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | bench (sign-off) |
+| remap hit to channel port | at most 9 cycles | 8 | bench (sign-off) |
+| static IR drop per rail, fed at the bumps | at most 3% | 2.86% VDD, 2.48% VSS at 153.6 mW (estimate, typical-only macro models) | sign-off `--only power,ir` after the feed points moved |
+| starting utilization, outline 1.2:1 | 63% | 62.9%, core 221.40 x 184.68 um | floorplan stage |
+| synthesized cells at 64 slots | about 80,000 planned | 114,747 (planned size corrected in `doc/spec.rst`) | synthesis |
+| router DRC, overflow | none | 0 markers, no overflow | `make final` |
+| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make equiv scan-shift reset-x` |
+| coverage (sign-off) | 90% of lines and branches | 98.5% of lines, 97.8% of branches | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 23 of 30 (open, `signoff/pending`), 17 of 20 | sign-off |
 
 ## Use
 
-The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs the bench and the mutants through the sign-off command, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks, and it fails on any miss that `signoff/pending` does not list.
+The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks, and it fails on any miss that `signoff/pending` does not list. The whole sign-off run (`signoff run signoff/vet_engine.toml -j 6`) took 91 minutes and 37 GB, so it stays outside CI.
 
 | target | what it does |
 |---|---|
@@ -42,6 +43,9 @@ The test command is `make check`, which `.ci/run` calls after installing what it
 | `make floorplan pdn place cts route eco final` | the layout stages, each with a database and DEF checkpoint |
 | `make equiv` | the synthesized netlist against the RTL, and the final netlist against the synthesized one |
 | `make scan-shift` | a flush of all 16 scan chains of the final netlist |
+| `make reset-x` | the four-state reset check of the RTL (no control output unknown after reset) |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/vet_engine/views/` |
+| `make power-sources` | `signoff/power_sources.toml`, the supply feed points under the bumps |
 | `make check_floorplan check_clock check-gating check-vt` | the project's own checks of the floorplan, clock tree, clock gating and threshold mix |
 | `make model` | the two Murphi models (outside CI; needs the rumur package) |
 | `make layout-picture` | `runs/layout.png` from the final DEF |
@@ -66,4 +70,4 @@ Required tools: the sign-off command `signoff` (the project's sign-off, configur
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and records |
 
-The design is one flat level, so there is no flat-timing script across a hierarchy.
+The design is one flat level, so there is no flat-timing script across a hierarchy. The SDC sets no slew limit on clock paths, so there is no own clock-slew check beyond sign-off's.
