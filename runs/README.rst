@@ -8,6 +8,10 @@ row says sign-off. Paths through the SRAM macros rest on their typical-only
 models, so every slack is an estimate. The records give the reports and the
 reasons.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run. It is
+written by ``signoff run signoff/vet_engine.toml --record``, and the sign-off
+command's record check compares later runs with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -128,3 +132,12 @@ reasons.
      -
      - 132,795
      - signoff_record.rst
+   * - CI rehearsal, clean checkout of 07d3bac, empty HOME, 40 min
+     - GDS and CI sign-off subset; 13 passed, 0 failed, check_clock open
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 132,795
+     - this table
