@@ -116,7 +116,7 @@ command's record check compares later runs with it.
      - fill_and_clock.rst
    * - whole sign-off run, layout of 300b311, 04:26
      - sign-off, FAIL (ir), mutants open
-     - +32.1 (sign-off)
+     - +31.2 (sign-off)
      - 0
      - +1.1 (sign-off)
      - none

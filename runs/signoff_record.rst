@@ -43,7 +43,7 @@ Results
    * - figure
      - value
    * - setup slack, func SS
-     - +32.1 ps, scan_in[15] to u_ring.stage_data[0][3] under the 851 ps bound from clk_core to clk_ring
+     - +31.2 ps, scan_in[15] to u_ring.stage_data[0][3] under the 851 ps bound from clk_core to clk_ring
    * - hold slack, func FF
      - +7.5 ps, wr_data[255] to wr_data[111] of channel port 2 (a scan path)
    * - setup slack, shift SS
@@ -85,6 +85,8 @@ between the two clocks:
                        0.8510    0.8510   max_delay
                       -0.0163    0.8347   library setup time
                                  0.0321   slack (MET)
+
+The report of this path reads +32.1 ps, and the run's setup figure +31.2 ps.
 
 Memory peaked at 37 GB of 47 GB with six checks at once.
 

@@ -14,7 +14,7 @@ Figures below come from the layout of commit 300b311 (`make final`, 2026-12-24 0
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup at SS, func and shift (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +32.1 ps func (scan_in[15] into the ring chain under the 851 ps crossing bound), +5.52 ns shift | sign-off |
+| setup at SS, func and shift (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +31.2 ps func (scan_in[15] into the ring chain under the 851 ps crossing bound), +5.52 ns shift | sign-off |
 | hold at FF, func and shift (sign-off) | at least 0 | +7.5 ps func, +1.1 ps shift | sign-off |
 | setup and hold, router's own extraction | at least 0 | +18.2 ps SS, +4.0 ps FF func, +3.2 ps FF shift | `make final` |
 | clk_core insertion delay, flops and macros | at most 380 ps | 372.9 ps SS and 249.5 ps FF in func; 394.3 ps SS in shift (open) | `make check_clock` |
