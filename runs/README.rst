@@ -141,3 +141,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 132,795
      - this table
+   * - second whole sign-off run, 06:56 (stopped at 08:13, disk full)
+     - sign-off, 9 checks passed before the stop
+     -
+     -
+     -
+     -
+     -
+     - 132,795
+     - signoff_record.rst

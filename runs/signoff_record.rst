@@ -111,3 +111,9 @@ Not covered by this run: the shift-mode insertion delay, which is the
 project's own check (open at 394.3 ps, ``signoff/pending``). Figures that
 rest on the macros' typical-only models (the remap and buffer read paths,
 macro power, static drop) are estimates.
+
+A second whole run on the same layout with the 30 um feed points started at
+06:56 UTC. It stopped at 08:13 with no space left on the build machine's disk,
+which trial layouts had filled, after lock, size, placement, structure, grid,
+design, crossings, coverage and equiv had passed. It was not repeated, so the
+feed point change rests on the power and IR checks alone.
