@@ -181,7 +181,7 @@ vet_engine_fast.lib        Timing model at FF (0.77 V, 0 C), func mode
 vet_engine_slow.spef,      Parasitics of the routed block. The kit has one set
 vet_engine_fast.spef       of extraction rules, so the two files are equal.
 vet_engine_func.sdc,       Constraints of each mode as resolved on the routed
-vet_engine_shift.sdc       block, with no sourced helper
+vet_engine_shift.sdc       block, sourcing no other file
 views.sha256               Checksums of the files above, written last
 =========================  =====================================================
 
