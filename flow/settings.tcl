@@ -83,6 +83,8 @@ set m8_offset 2.7
 set m9_width 1.6
 set m9_pitch 10.8
 set m9_offset 2.7
+set macro_strap_step 2.0             ;# most distance between a macro's M5 straps, VDD and VSS alternating
+set macro_grid_halo_y 1.0            ;# less than the rows' halo, so the core straps reach the last rail
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3             ;# kohm/um, from the extraction rules; the platform leaves M8 and M9 at zero
