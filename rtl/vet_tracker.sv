@@ -84,6 +84,10 @@ module vet_tracker
   logic [SLOTS-1:0]                  slot_copy_seq;
   logic [SLOTS-1:0]                  slot_seq_pend;  // completion owed by the next write-back
   logic [SLOTS-1:0]                  slot_seq_wb;    // completion owed by the write-back in flight
+  logic [SLOTS-1:0]                  slot_next_valid;  // chained slot behind, takes no request
+  logic [SLOTS-1:0][SLOT_W-1:0]      slot_next;
+  logic [SLOTS-1:0]                  slot_next_waiting;  // chained slot still waits for this line
+  logic [SLOTS-1:0]                  slot_linked;    // filled by hand-over, no fetch
 
   logic [SLOTS-1:0]                  slot_filled;
   logic [SLOTS-1:0][7:0]             slot_present;   // word readable from the buffer
@@ -91,10 +95,13 @@ module vet_tracker
   logic [SLOTS-1:0]                  slot_has_ready;
   logic [SLOTS-1:0]                  slot_wb_want;
 
+  // A chained slot answers no read before its hand-over ends, so reads of one
+  // word leave in acceptance order even when a write to it sits in the chained slot.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_filled[s] = &slot_beat[s];
-      slot_present[s] = slot_written[s] | {{4{slot_beat[s][1]}}, {4{slot_beat[s][0]}}};
+      slot_present[s] = (slot_written[s] | {{4{slot_beat[s][1]}}, {4{slot_beat[s][0]}}})
+                      & {8{~slot_linked[s]}};
       slot_ready_words[s] = slot_waiting[s] & slot_present[s];
       slot_has_ready[s] = |slot_ready_words[s];
       slot_wb_want[s] = slot_valid[s] & slot_dirty[s] & slot_filled[s] & ~slot_wb_busy[s];
@@ -132,6 +139,7 @@ module vet_tracker
   logic [WORD_W-1:0]                 e5_data;
   logic                              e5_attach;
   logic                              e5_alloc;
+  logic                              e5_chain;       // allocation chained behind e5_slot_oh
   logic [SLOTS-1:0]                  e5_slot_oh;
   logic [SLOT_W-1:0]                 e5_slot_id;
   logic                              e5_stall;
@@ -192,6 +200,8 @@ module vet_tracker
   logic [SLOTS-1:0]                  e5_target_oh;
   logic [SLOT_W-1:0]                 e5_target_id;
   logic                              e5_do_alloc;
+  logic                              e5_do_fetch;
+  logic                              e5_do_chain;
   logic                              e5_do_map;
   logic                              e5_is_read;
   logic                              e5_word_present;  // word in the buffer as of the E4 cycle
@@ -209,6 +219,8 @@ module vet_tracker
   assign e5_target_oh = e5_alloc ? cand_oh : e5_slot_oh;
   assign e5_target_id = e5_alloc ? cand_id : e5_slot_id;
   assign e5_do_alloc = e5_go & e5_alloc;
+  assign e5_do_fetch = e5_do_alloc & ~e5_chain;
+  assign e5_do_chain = e5_do_alloc & e5_chain;
   assign e5_do_map = e5_go & (e5_alloc | e5_attach);
   assign e5_is_read = e5_op == OP_READ;
   assign e5_word_bit = 8'b1 << e5_word;
@@ -230,9 +242,9 @@ module vet_tracker
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_protect[s] = (e4_valid & e4_hit[s]) | (e5_valid & e5_attach & e5_slot_oh[s]);
+      slot_protect[s] = (e4_valid & e4_hit[s]) | (e5_valid & (e5_attach | e5_chain) & e5_slot_oh[s]);
       slot_idle[s] = slot_valid[s] & slot_filled[s] & ~slot_dirty[s] & ~slot_wb_busy[s]
-                     & ~(|slot_waiting[s]) & ~slot_protect[s];
+                     & ~(|slot_waiting[s]) & ~slot_next_waiting[s] & ~slot_protect[s];
       slot_free[s] = slot_idle[s] & ~slot_copy[s];
       slot_retarget[s] = slot_idle[s] & slot_copy[s];
     end
@@ -264,14 +276,19 @@ module vet_tracker
   // E3 MATCH
   // The slot that E5 allocates in this cycle is not yet visible, so E3 compares
   // against E5 and adds it. The request in E4 is compared here and resolved in E4.
+  // Only the tail of a line matches. A slot that E5 chains behind in this cycle
+  // is closed from the flops, which keeps the compare path as it was.
+  logic [SLOTS-1:0] slot_open;
   logic [SLOTS-1:0] e3_match;
   logic             e3_same_e4;
   logic             e3_same_e5_alloc;
   logic [SLOTS-1:0] e4_hit_next;
 
+  assign slot_open = slot_valid & ~slot_next_valid & ~(e5_slot_oh & {SLOTS{e5_valid & e5_chain}});
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      e3_match[s] = slot_valid[s] & (e3_addr[s / QUARTER] == slot_addr[s]);
+      e3_match[s] = slot_open[s] & (e3_addr[s / QUARTER] == slot_addr[s]);
     end
   end
 
@@ -309,9 +326,15 @@ module vet_tracker
   logic [SLOTS-1:0]  e4_slot_oh;
   logic [SLOT_W-1:0] e4_slot_id;
 
+  logic              e4_word_busy;
+  logic              e4_chain;
+
   assign e4_attach = e4_same_e5 | (|e4_hit);
   assign e4_slot_oh = e4_same_e5 ? (e5_alloc ? cand_oh : e5_slot_oh) : e4_hit;
   assign e4_slot_id = e4_same_e5 ? (e5_alloc ? cand_id : e5_slot_id) : encode(e4_hit);
+
+  // A second access to a word with a waiting read takes a slot chained behind the tail
+  assign e4_chain = (e4_op != OP_COPY) & e4_word_busy;
 
   // E5 REGISTERS
   always_ff @(posedge clk) begin
@@ -319,11 +342,13 @@ module vet_tracker
       e5_valid <= 1'b0;
       e5_attach <= 1'b0;
       e5_alloc <= 1'b0;
+      e5_chain <= 1'b0;
       e5_slot_oh <= '0;
     end else if (advance) begin
       e5_valid <= e4_valid;
-      e5_attach <= e4_valid & ~e4_unmapped & e4_attach;
-      e5_alloc <= e4_valid & ~e4_unmapped & ~e4_attach;
+      e5_attach <= e4_valid & ~e4_unmapped & e4_attach & ~e4_chain;
+      e5_alloc <= e4_valid & ~e4_unmapped & (~e4_attach | e4_chain);
+      e5_chain <= e4_valid & ~e4_unmapped & e4_chain;
       e5_slot_oh <= e4_slot_oh & {SLOTS{e4_valid & ~e4_unmapped}};
     end
   end
@@ -384,8 +409,8 @@ module vet_tracker
 
   assign fetch_pop = tk_rt_fetch_valid & rt_tk_fetch_ready;
   assign fetch_full_next = (tk_rt_fetch_valid & fq_tail_valid & ~fetch_pop)
-                         | (tk_rt_fetch_valid & ~fq_tail_valid & e5_do_alloc & ~fetch_pop)
-                         | (fq_tail_valid & e5_do_alloc);
+                         | (tk_rt_fetch_valid & ~fq_tail_valid & e5_do_fetch & ~fetch_pop)
+                         | (fq_tail_valid & e5_do_fetch);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -393,10 +418,10 @@ module vet_tracker
       fq_tail_valid <= 1'b0;
     end else begin
       if (~tk_rt_fetch_valid | fetch_pop) begin
-        tk_rt_fetch_valid <= fq_tail_valid | e5_do_alloc;
-        fq_tail_valid <= fq_tail_valid & e5_do_alloc;
+        tk_rt_fetch_valid <= fq_tail_valid | e5_do_fetch;
+        fq_tail_valid <= fq_tail_valid & e5_do_fetch;
       end else begin
-        fq_tail_valid <= fq_tail_valid | e5_do_alloc;
+        fq_tail_valid <= fq_tail_valid | e5_do_fetch;
       end
     end
   end
@@ -411,7 +436,7 @@ module vet_tracker
         tk_rt_fetch_addr <= e5_addr;
       end
     end
-    if (e5_do_alloc & (fq_tail_valid | (tk_rt_fetch_valid & ~fetch_pop))) begin
+    if (e5_do_fetch & (fq_tail_valid | (tk_rt_fetch_valid & ~fetch_pop))) begin
       fq_tail_slot <= cand_id;
       fq_tail_addr <= e5_addr;
     end
@@ -421,11 +446,10 @@ module vet_tracker
   // Computed for the request that holds E5 in the next cycle. Rules that can
   // only ease meanwhile (a waiting read served) make it one cycle late, never early.
   logic [SLOTS-1:0]       e4_waiting_word;
-  logic [SLOTS-1:0]       e5_waiting_word;
   logic [SLOTS-1:0]       e4_present_word;
   logic [SLOTS-1:0]       e5_present_word;
-  logic                   e4_word_busy;
-  logic                   e5_word_busy;
+  logic                   e5_read_waits;
+  logic                   e5_target_linked;
   logic                   no_room;
   logic                   credits_low;
   logic                   copy_pending;
@@ -438,7 +462,6 @@ module vet_tracker
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       e4_waiting_word[s] = slot_waiting[s][e4_word];
-      e5_waiting_word[s] = slot_waiting[s][e5_word];
       e4_present_word[s] = slot_present[s][e4_word];
       e5_present_word[s] = slot_present[s][e5_word];
     end
@@ -451,21 +474,25 @@ module vet_tracker
                        & (e4_data[LINE_ADDR_W-1:6] != copy_page_next);
   assign e5_copy_clash = (e5_op == OP_COPY) & copy_pending & (e5_data[LINE_ADDR_W-1:6] != copy_page);
 
-  assign e4_word_busy = |(e4_hit & e4_waiting_word)
+  // Word busy decides a chain and is exact in a cycle that advances. Behind a
+  // request in E5 on the same line, e4_hit may still hold the slot that E5
+  // chains behind, so only the E5 terms count.
+  assign e5_read_waits = e5_is_read & ~(e5_word_present & (credits != 5'd0));
+  assign e4_word_busy = (~e4_same_e5 & |(e4_hit & e4_waiting_word))
                       | (e4_same_e5 & e5_attach & |(e5_slot_oh & e4_waiting_word))
-                      | (e4_same_e5 & e5_is_read & (e5_word == e4_word));
-  assign e5_word_busy = e5_attach & |(e5_slot_oh & e5_waiting_word);
+                      | (e4_same_e5 & e5_read_waits & (e5_word == e4_word));
   assign no_room = ~cand_valid_next | fetch_full_next;
   assign credits_low = credits < 5'd2;
 
+  // A chain needs a free slot but no fetch room
   assign stall_advance = e4_valid & (e4_unmapped ? ((e4_op == OP_READ) & credits_low)
-                                                 : (((e4_op != OP_COPY) & e4_word_busy)
-                                                    | e4_copy_clash
+                                                 : (e4_copy_clash
+                                                    | (e4_chain & ~cand_valid_next)
                                                     | (~e4_attach & no_room)));
   assign stall_hold = e5_valid & (e5_unmapped ? (e5_is_read & credits_low)
-                                              : (((e5_op != OP_COPY) & e5_word_busy)
-                                                 | e5_copy_clash
-                                                 | (e5_alloc & no_room)));
+                                              : (e5_copy_clash
+                                                 | (e5_alloc & ~cand_valid_next)
+                                                 | (e5_alloc & ~e5_chain & fetch_full_next)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -485,16 +512,17 @@ module vet_tracker
   logic present_advance;
   logic present_hold;
 
-  assign present_advance = |(e4_hit & e4_present_word)
+  assign e5_target_linked = e5_chain | (e5_attach & |(e5_slot_oh & slot_linked));
+  assign present_advance = (~e4_same_e5 & |(e4_hit & e4_present_word))
                          | (e4_same_e5 & e5_attach & |(e5_slot_oh & e4_present_word))
-                         | (e4_same_e5 & (e5_op == OP_WRITE) & (e5_word == e4_word));
+                         | (e4_same_e5 & (e5_op == OP_WRITE) & (e5_word == e4_word) & ~e5_target_linked);
   assign present_hold = e5_attach & |(e5_slot_oh & e5_present_word);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       e5_word_present <= 1'b0;
     end else begin
-      e5_word_present <= e5_stall ? present_hold : (e4_valid & present_advance);
+      e5_word_present <= e5_stall ? present_hold : (e4_valid & ~e4_chain & present_advance);
     end
   end
 
@@ -502,7 +530,7 @@ module vet_tracker
   logic answer_advance;
   logic answer_hold;
 
-  assign answer_advance = (e4_op == OP_READ) & (e4_unmapped | (e4_attach & present_advance));
+  assign answer_advance = (e4_op == OP_READ) & (e4_unmapped | (e4_attach & ~e4_chain & present_advance));
   assign answer_hold = e5_is_read & (e5_unmapped | present_hold);
 
   always_ff @(posedge clk) begin
@@ -617,6 +645,8 @@ module vet_tracker
   logic [SLOT_W-1:0]      wbp_next_id;
   logic                   wbp_next_any;
   logic                   wb_go;
+  logic                   wb_accept;
+  logic [1:0]             wb_out_group;
   logic                   wbc_load;
   logic                   wbc_still;
   logic [LINE_ADDR_W-1:0] wbp_addr;
@@ -651,8 +681,10 @@ module vet_tracker
   end
 
   assign wbc_group = wbc_addr[LINE_ADDR_W-1 -: 2];
-  assign wb_go = wbc_valid & rt_tk_wb_ready[wbc_group] & ~wb_inflight[wbc_group]
-               & ~e5_read_lane & ~srv_go;
+  // One write-back is in flight at a time. Its line is read without waiting
+  // for the port's ready and is held at the output until the port takes it,
+  // so a chain's write-backs follow each other three cycles apart, not five.
+  assign wb_go = wbc_valid & (~(|wb_inflight) | wb_accept) & ~e5_read_lane & ~srv_go;
   assign wbc_load = ~wbc_valid | wb_go;
   assign wbc_still = wbp_valid & |(wbp_oh & slot_wb_want) & ~(wb_go & |(wbp_oh & wbc_oh));
 
@@ -674,10 +706,6 @@ module vet_tracker
   end
 
   // WRITE-BACK DATA
-  // The ready of a port is a reservation, so the line is offered for one cycle
-  logic       wb_accept;
-  logic [1:0] wb_out_group;
-
   assign wb_out_group = tk_rt_wb_addr[LINE_ADDR_W-1 -: 2];
   assign wb_accept = tk_rt_wb_valid & rt_tk_wb_ready[wb_out_group];
 
@@ -713,9 +741,103 @@ module vet_tracker
     end
   end
 
+  // HAND-OVER
+  // One chained slot at a time is filled from the slot ahead of it. A lane is
+  // read when its read port is idle and written from lb_rd_data in the next
+  // cycle. Words the chained slot has written are skipped. A lane whose write
+  // port goes to the E5 word write of another slot is read again.
+  logic [SLOTS-1:0]  handover_request;
+  logic [SLOTS-1:0]  handover_pick_oh;
+  logic [SLOT_W-1:0] handover_pick_id;
+  logic              handover_pick_any;
+  logic [SLOT_W-1:0] handover_pick_next;
+  logic              handover_valid;
+  logic [SLOT_W-1:0] handover_from;
+  logic [SLOT_W-1:0] handover_to;
+  logic [7:0]        handover_todo;      // lanes not yet copied
+  logic [7:0]        handover_reading;   // lanes read in the last cycle
+  logic [SLOTS-1:0]  handover_from_oh;
+  logic [SLOTS-1:0]  handover_to_oh;
+  logic [7:0]        handover_written;
+  logic [7:0]        handover_read;
+  logic [7:0]        handover_done;
+  logic [7:0]        handover_todo_next;
+  logic              handover_finish;
+  logic              handover_load;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      handover_from_oh[s] = handover_valid & (handover_from == SLOT_W'(s));
+      handover_to_oh[s] = handover_valid & (handover_to == SLOT_W'(s));
+    end
+  end
+
+  // The slot ahead has served its reads and started its write-back
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      handover_request[s] = slot_valid[s] & slot_next_waiting[s] & slot_filled[s] & ~(|slot_waiting[s])
+                          & ~slot_dirty[s] & ~handover_from_oh[s];
+    end
+  end
+
+  vet_tracker_pick #(.WIDTH(SLOTS)) u_handover_slot (
+    .request (handover_request),
+    .grant   (handover_pick_oh),
+    .index   (handover_pick_id),
+    .any     (handover_pick_any)
+  );
+
+  always_comb begin
+    handover_pick_next = '0;
+    handover_written = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      handover_pick_next = handover_pick_next | (slot_next[s] & {SLOT_W{handover_pick_oh[s]}});
+      handover_written = handover_written | (slot_written[s] & {8{handover_to_oh[s]}});
+    end
+  end
+
+  // Lane steps
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      handover_read[lane] = handover_valid & handover_todo[lane] & ~handover_reading[lane]
+                          & ~handover_written[lane] & ~wb_go
+                          & ~(e5_read_lane & (e5_word == 3'(lane)))
+                          & ~(srv_go & (srv_word == 3'(lane)));
+      handover_done[lane] = handover_written[lane]
+                          | (handover_reading[lane] & ~(e5_write & (e5_word == 3'(lane))));
+    end
+  end
+
+  assign handover_todo_next = handover_todo & ~handover_done;
+  assign handover_finish = handover_valid & (handover_todo_next == 8'd0);
+  assign handover_load = ~handover_valid | handover_finish;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      handover_valid <= 1'b0;
+      handover_todo <= '0;
+      handover_reading <= '0;
+    end else begin
+      if (handover_load) begin
+        handover_valid <= handover_pick_any;
+        handover_todo <= 8'hff;
+      end else begin
+        handover_todo <= handover_todo_next;
+      end
+      handover_reading <= handover_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handover_load) begin
+      handover_from <= handover_pick_id;
+      handover_to <= handover_pick_next;
+    end
+  end
+
   // FILL ARBITRATION
   // Beat 0 drains into lanes 0 to 3 and beat 1 into lanes 4 to 7. A lane group
-  // that takes the E5 word write in this cycle takes no fill.
+  // that takes the E5 word write or a hand-over write in this cycle takes no fill.
   logic [3:0][SLOT_W-1:0] fill_slot;
   logic [3:0][7:0]        fill_written;
   logic [1:0][1:0]        fill_pointer;
@@ -735,7 +857,7 @@ module vet_tracker
       fill_grant[g] = '0;
       fill_port[g] = '0;
       fill_go[g] = 1'b0;
-      if (~(e5_write & (e5_word[2] == g[0]))) begin
+      if (~(e5_write & (e5_word[2] == g[0])) & ~(|handover_reading[g*4 +: 4])) begin
         for (int k = 0; k < 4; k++) begin
           if (~fill_go[g] & rt_tk_fill_valid[2'(fill_pointer[g] + 2'(k))]
               & (rt_tk_fill_beat[2'(fill_pointer[g] + 2'(k))] == g[0])) begin
@@ -771,6 +893,10 @@ module vet_tracker
         lb_wr_en[lane] = 1'b1;
         lb_wr_addr[lane*6 +: 6] = 6'(e5_target_id);
         lb_wr_data[lane*64 +: 64] = e5_data;
+      end else if (handover_reading[lane]) begin
+        lb_wr_en[lane] = ~handover_written[lane];
+        lb_wr_addr[lane*6 +: 6] = 6'(handover_to);
+        lb_wr_data[lane*64 +: 64] = lb_rd_data[lane*64 +: 64];
       end else begin
         lb_wr_en[lane] = fill_go[lane / 4] & ~fill_written[fill_port[lane / 4]][lane];
         lb_wr_addr[lane*6 +: 6] = 6'(fill_slot[fill_port[lane / 4]]);
@@ -784,9 +910,12 @@ module vet_tracker
   // BUFFER READ PORTS
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      lb_rd_en[lane] = wb_go | (e5_read_lane & (e5_word == 3'(lane))) | (srv_go & (srv_word == 3'(lane)));
+      lb_rd_en[lane] = wb_go | (e5_read_lane & (e5_word == 3'(lane))) | (srv_go & (srv_word == 3'(lane)))
+                     | handover_read[lane];
       if (wb_go) begin
         lb_rd_addr[lane*6 +: 6] = 6'(wbc_id);
+      end else if (handover_read[lane]) begin
+        lb_rd_addr[lane*6 +: 6] = 6'(handover_from);
       end else if (e5_read_lane) begin
         lb_rd_addr[lane*6 +: 6] = 6'(e5_slot_id);
       end else begin
@@ -845,8 +974,14 @@ module vet_tracker
     logic wb_start;
     logic wb_done;
     logic set_seq;
+    logic chain_behind;
+    logic handed_in;
+    logic handed_out;
 
     assign alloc = e5_do_alloc & cand_oh[s];
+    assign chain_behind = e5_do_chain & e5_slot_oh[s];
+    assign handed_in = handover_finish & handover_to_oh[s];
+    assign handed_out = handover_finish & handover_from_oh[s];
     assign map = e5_do_map & e5_target_oh[s];
     assign wb_start = wb_go & wbc_oh[s];
     assign wb_done = wb_accept & (tk_rt_wb_slot == SLOT_W'(s));
@@ -864,6 +999,9 @@ module vet_tracker
         slot_copy_seq[s] <= 1'b0;
         slot_seq_pend[s] <= 1'b0;
         slot_seq_wb[s] <= 1'b0;
+        slot_next_valid[s] <= 1'b0;
+        slot_next_waiting[s] <= 1'b0;
+        slot_linked[s] <= 1'b0;
       end else if (alloc) begin
         slot_valid[s] <= 1'b1;
         slot_beat[s] <= '0;
@@ -875,11 +1013,23 @@ module vet_tracker
         slot_copy_seq[s] <= e5_copy & e5_seq;
         slot_seq_pend[s] <= set_seq;
         slot_seq_wb[s] <= 1'b0;
+        slot_next_valid[s] <= 1'b0;
+        slot_next_waiting[s] <= 1'b0;
+        slot_linked[s] <= e5_chain;
       end else begin
         if (slot_free[s]) begin
           slot_valid[s] <= 1'b0;
         end
-        slot_beat[s] <= slot_beat[s] | {fill_slot_oh[1][s], fill_slot_oh[0][s]};
+        slot_beat[s] <= slot_beat[s] | {fill_slot_oh[1][s], fill_slot_oh[0][s]} | {2{handed_in}};
+        if (chain_behind) begin
+          slot_next_valid[s] <= 1'b1;
+          slot_next_waiting[s] <= 1'b1;
+        end else if (handed_out) begin
+          slot_next_waiting[s] <= 1'b0;
+        end
+        if (handed_in) begin
+          slot_linked[s] <= 1'b0;
+        end
         if (map & e5_write) begin
           slot_written[s] <= slot_written[s] | e5_word_bit;
         end
@@ -912,6 +1062,9 @@ module vet_tracker
       if (map & e5_copy) begin
         slot_new_line[s] <= e5_data[5:0];
       end
+      if (chain_behind) begin
+        slot_next[s] <= cand_id;
+      end
       for (int w = 0; w < 8; w++) begin
         if (map & e5_wait & (e5_word == 3'(w))) begin
           slot_tag[s][w] <= e5_tag;
@@ -923,6 +1076,6 @@ module vet_tracker
   // BUSY
   assign tk_busy = (|slot_valid) | e3_valid | e4_valid | e5_valid | tk_rt_fetch_valid
                  | rs_valid | tk_rsp_valid | wbd_valid | tk_rt_wb_valid | tk_sq_done
-                 | (credits != CREDITS_MAX);
+                 | handover_valid | (credits != CREDITS_MAX);
 
 endmodule
