@@ -114,6 +114,12 @@ of the 8 words, and a dirty bit.
 * A slot writes back when it is dirty and its fill has arrived. Reading the
   line out of the buffer clears dirty, so a write that attaches during the
   write-back sets dirty again and the slot writes back once more.
+* One write-back is in flight at a time, over all four ports. Its buffer read
+  does not wait for the port's ready. The line is held at the router's input
+  until the port takes it, and the next write-back's buffer read may take
+  place in that same cycle. A port whose write staging is full (no write-beat
+  credits) therefore holds back the write-backs of the other ports too, until
+  its credits return.
 * A slot is freed only when it is not dirty, no read waits, its write-back
   data have left, no copy or sequencer operation holds it, no chained slot
   behind it still waits for its line, and no request in E4 or E5 matched it.
@@ -133,10 +139,6 @@ A slot holds one waiting read per word, and a write may not overtake a
 waiting read of its word. A second access to such a word therefore goes into
 a new slot, chained behind the tail, and the chain completes in order after
 the fill.
-
-The RTL does not have chained slots yet. It still stalls E5 for such an access
-until the fill serves the waiting read, which misses the repeat workload's
-rate (design review, case S6, and ``runs/repeat_workload.rst``).
 
 * The chained slot takes the same line address, issues no fetch and becomes
   the tail. Every later request to the line attaches to it. Only the tail
@@ -163,9 +165,10 @@ rate (design review, case S6, and ``runs/repeat_workload.rst``).
   its own writes covered every word earlier. It then serves its waiting reads
   and writes back its own writes by the usual rules.
 * The slot ahead is freed only once the chained slot counts as filled, and
-  then by the usual rule. Its write-back starts before the hand-over, and a
-  port starts one write-back at a time, so the chain's write-backs leave in
-  chain order and the channel's per-address order keeps memory right.
+  then by the usual rule. Its write-back starts before the hand-over, and
+  write-backs leave one at a time in the order of their buffer reads, so the
+  chain's write-backs leave in chain order and the channel's per-address
+  order keeps memory right.
 * Chains may be of any length.
 * One hand-over runs at a time, and slots ready for one take turns in
   round-robin order. Each lane is read in a cycle when no response, server or
