@@ -772,11 +772,13 @@ module vet_tracker
     end
   end
 
-  // The slot ahead has served its reads and started its write-back
+  // The slot ahead has served its reads and its port has taken its write-back.
+  // A chained slot filled earlier could be freed while that line still waits
+  // at the port, and a new fetch of the line would then pass the write.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       handover_request[s] = slot_valid[s] & slot_next_waiting[s] & slot_filled[s] & ~(|slot_waiting[s])
-                          & ~slot_dirty[s] & ~handover_from_oh[s];
+                          & ~slot_dirty[s] & ~slot_wb_busy[s] & ~handover_from_oh[s];
     end
   end
 
