@@ -10,8 +10,9 @@ port buffer on its way to the two clock muxes, so shift mode sees the same
 tree about 22 ps later than the functional mode. The buffer is placed as a
 BUFx12f, and timing repair later resizes it (a BUFx2, input1065, in the
 layout of commit 300b311). About 27,000 flops and the 16 SRAM
-macros sit behind four regional clock gates (ICGx4, one each for the lookup,
-tracker, buffer and control regions), and 32 flops stay ungated. This note
+macros sit behind four regional clock gates (one each for the lookup,
+tracker, buffer and control regions, ICGx4 in the RTL and resized to ICGx8DC
+by the tree stage), and 32 flops stay ungated. This note
 derives the arrival at the hub, at each gate and at the sinks, which
 ``scripts/check_clock.py`` holds the routed design to. The limits come from the
 plan, section "Trunk and regional gates".
@@ -33,6 +34,11 @@ names beyond the gates' region suffix.
   polarity.
 - A region's tap is the centre of the clock pins behind its gate. The gate is
   placed at the tap, with its enable flop and that flop's inverter beside it.
+- The gates are resized from the RTL's ICGx4 to ICGx8DC, which drives the
+  first leaf level about 11 ps faster at SS. Where the tree builder gives a
+  gate a single first buffer, that buffer is moved to the row above the gate.
+  The builder places it where its own topology wants it, up to 25 um away,
+  and the gate then drove that wire (``runs/clock_rebalance.rst``).
 - Each tap also has a BUFx4f on the same arm, which drives the ungated flops
   nearest to that tap, the region's enable flop among them. These are the
   free leaves.
@@ -115,7 +121,9 @@ branch inverter, 95 um arm           14.6        21.8       12.7       9.1
 
 Times are in ps. This gives 157.2 ps at the hub at SS and 101.8 ps at FF.
 
-Each leaf tree is taken as the tree builder makes it: a buffer beside the gate,
+Each leaf tree is taken as the tree builder makes it: an ICGx8DC gate
+driving a buffer beside it (25.4 ps at SS and 13.0 ps at FF for 7 fF at the
+input slew of the arm, against 36.2 ps and 18.5 ps for an ICGx4),
 then levels of 3 to 12 buffers, and leaves of about 45 flops within a cluster
 of 60 um of wire. A level's path is taken as 1/2.5 of the one above, starting
 from 1/2.5 of the region's span, and its net as 0.8 of a path per load.
@@ -124,22 +132,22 @@ from 1/2.5 of the region's span, and its net as 0.8 of a path per load.
 Region    Sinks       Span   Buffers per    Gate to     Gate to
                       (um)   level          sinks, SS   sinks, FF
 ========  ==========  =====  =============  ==========  ==========
-lookup    5,827       160    3, 4, 11       186.7       108.0
-tracker   11,532      140    4, 6, 11       191.2       109.2
-buffer    8,711       100    4, 4, 12       174.9       99.0
-control   492         45     2, 6           120.6       67.9
+lookup    5,827       160    3, 4, 11       175.9       102.5
+tracker   11,532      140    4, 6, 11       180.4       103.7
+buffer    8,711       100    4, 4, 12       164.1       93.5
+control   492         45     2, 6           109.8       62.4
 ========  ==========  =====  =============  ==========  ==========
 
-The lookup region comes out latest, at 186.8 + 186.7 = 373.5 ps at SS and
-230.5 ps at FF. The other regions, the free leaves and the macros are padded
-to 10 ps under it at SS, which is 363.5 ps, and to 224.3 ps at FF in the same
+The lookup region comes out latest, at 186.8 + 175.9 = 362.7 ps at SS and
+225.0 ps at FF. The other regions, the free leaves and the macros are padded
+to 10 ps under it at SS, which is 352.7 ps, and to 218.8 ps at FF in the same
 proportion.
 
 The plan's first target of 110 ps at the hub is not reachable with this
 outline: the mux alone costs 46 ps at SS, and the hub is 199 um of wire from
 the pin. The first target of 330 ps mean is missed by about 44 ps for the same
-reason, and the limit of 380 ps on the latest sink leaves under 7 ps above the
-planned mean.
+reason, and the limit of 380 ps on the latest sink leaves about 17 ps above
+the planned mean.
 
 Planned arrivals
 ----------------
@@ -154,10 +162,10 @@ Times are in ps, midway between early and late.
 ========  =========  =========  =========  =========
 region    gate SS    mean SS    gate FF    mean FF
 ========  =========  =========  =========  =========
-lookup    186.8      373.5      122.5      230.5
-tracker   174.7      363.5      112.8      224.3
-buffer    188.1      363.5      123.6      224.3
-control   187.1      363.5      122.7      224.3
+lookup    186.8      362.7      122.5      225.0
+tracker   174.7      352.7      112.8      218.8
+buffer    188.1      352.7      123.6      218.8
+control   187.1      352.7      122.7      218.8
 ========  =========  =========  =========  =========
 
 Limits

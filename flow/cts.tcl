@@ -134,6 +134,7 @@ dict for {region gate} $gates {
     error "no enable flop found for the $region gate"
   }
   dict set enable_cells $region [linsert $cells 0 $inst]
+  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
   puts "TRUNK $region gate [$gate getName], enable flop [$inst getName]"
 }
 
@@ -337,6 +338,24 @@ if {[llength $leaf_buffer_cells] > 0} {
 }
 clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew $leaf_max_skew -no_gate_clones \
   -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter {*}$leaf_options
+
+# LEAF ROOTS
+# The builder puts a tree's first buffer where its own topology wants it, up to
+# 25 um from the gate, and the gate then drives that wire. A single first
+# buffer is moved to the row above its gate, which took the buffer region 12 ps
+# earlier at SS; taking the buffer out instead made it 3 ps later.
+dict for {region gate} $gates {
+  set loads [sinks_of [output_net $gate]]
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || [[$root getMaster] isSequential]} {
+    continue
+  }
+  lassign [$root getLocation] root_x root_y
+  lassign [$gate getLocation] gate_x gate_y
+  puts [format "TRUNK %-8s leaf root %s moved %.1f um to its gate" $region [$root getName] \
+    [expr {(abs($root_x - $gate_x) + abs($root_y - $gate_y)) / double($dbu)}]]
+  put_cell $root [expr {$gate_x / double($dbu)}] [expr {($gate_y + [[$gate getMaster] getHeight]) / double($dbu)}]
+}
 
 # SRAM CLOCK PINS ON THE LEAVES
 # Each macro gets a copy of the leaf cell nearest to its clock pins, placed

@@ -118,6 +118,7 @@ set fast_libs [list \
 set other_clock_pins {clk_ring}
 set gate_master_pattern ICG*
 set gate_region_pattern {u_gate_([a-z]+)}
+set gate_cell ICGx8DC_ASAP7_75t_L      ;# regional gates, resized from the RTL's ICGx4 for their wire to the leaf trees
 set trunk_layers M6-M7
 set trunk_width_factor *2
 set trunk_spacing_factor *2

@@ -35,3 +35,17 @@ module ICGx4_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
 
   assign GCLK = CLK & enable;
 endmodule
+
+module ICGx8DC_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable;
+endmodule
