@@ -37,11 +37,6 @@ $(SIM_DIR)/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard t
 	  $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) \
 	  $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"])))
 
-# Runs of the bench that fail on the present RTL and stand in signoff/pending.
-# They stay out of design.json, because sign-off's mutant check needs every
-# listed run to pass on the unchanged design.
-OPEN_RUNS := +test=repeat +test=chains
-
 define run_bench
 	@period=$$($(call BENCH_QUERY,d["clocks"][0]["period_ns"])); status=0; \
 	while read -r args; do \
@@ -56,15 +51,10 @@ define run_bench
 	done < $(1); exit $$status
 endef
 
-.PHONY: sim-open
 sim: $(SIM_DIR)/obj/Vvet_tb
 	@$(call BENCH_QUERY,"\n".join(d["bench"]["plusargs"])) > $(SIM_DIR)/runs.txt
 	@test -s $(SIM_DIR)/runs.txt || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
 	$(call run_bench,$(SIM_DIR)/runs.txt,$(SIM_DIR)/obj/Vvet_tb)
-
-sim-open: $(SIM_DIR)/obj/Vvet_tb
-	@printf '%s\n' $(OPEN_RUNS) > $(SIM_DIR)/open_runs.txt
-	$(call run_bench,$(SIM_DIR)/open_runs.txt,$(SIM_DIR)/obj/Vvet_tb)
 
 # The same runs with the checker of the regional gates and the buffer lane
 # reads bound into the RTL, which sign-off's bench may not reach into
@@ -257,7 +247,7 @@ check-layout: $(BUILD_DIR)/final/$(TOP).gds
 # Sign-off judges its own open items against signoff/pending; an own check that
 # fails counts as open only where signoff/pending lists its step by name.
 PENDING := signoff/pending
-CHECK_STEPS := check-function sim-gates sim-open reset-x reset-x-cases final equiv scan-shift scan-shift-cases check-early check_floorplan \
+CHECK_STEPS := check-function sim-gates reset-x reset-x-cases final equiv scan-shift scan-shift-cases check-early check_floorplan \
   check-layout check-gating check-vt check_clock check-cases
 
 define run_steps

@@ -52,7 +52,9 @@
       "+test=migration",
       "+test=backpressure",
       "+test=core_reset,ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=repeat",
+      "+test=chains"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,8 @@ Design review
 The plan was reviewed from the statement of work and the plan alone. Each
 finding below was shown with a failing case, and the plan was fixed before
 design work. A second round, on the interfaces between the units, added the
-cases S1 to S6. Tests are named by what they do; the testbench keeps one run
+cases S1 to S6, and the review of the chained slots and of the write-back
+change added S7. Tests are named by what they do; the testbench keeps one run
 or directed case for each. Every bench run named below passes on the RTL in
 the sign-off bench check of the CI run recorded in ``runs/README.rst``. The
 Murphi models cover only what ``doc/spec.rst`` says they keep.
@@ -208,19 +209,41 @@ Murphi models cover only what ``doc/spec.rst`` says they keep.
        such a word, stalled E5 for the whole fill, so a check line of 16
        requests cost about 115 cycles: 126 per kcycle against one request a
        cycle, with about seven fetches outstanding.
+     - serious, fixed
+     - The second access takes a free slot chained behind the tail, filled by
+       a hand-over from the slot ahead (plan, section "Chained slots"). The
+       first review of the chain found a read answered ahead of an earlier
+       waiting read (R-W-R), a chain that could fork without the E5 bypass, a
+       full-tracker deadlock through the free rule, and a free before a
+       displaced lane was copied, all fixed in the specification. The hand-over
+       can be held by a write to its lane in every cycle, as a fill beat can,
+       and that is accepted. To reach the rate, a write-back line is read
+       ahead of its port's ready, one in flight over all ports. The review of
+       that change found a chained slot that could be freed while the write
+       of the slot ahead still waited at its port, after which a new fetch of
+       the line could pass the write. The hand-over now starts only once the
+       port has taken that line. The same review asked for one name for the
+       end of a write-back, the coupling of the ports through the one
+       write-back in flight, the id of a delayed write command and corrected
+       throughput figures, all now in the plan and the interface document.
+       Starvation of write-back reads by a stream of response reads is
+       accepted.
+     - Bench runs ``+test=repeat`` (998 per kcycle, goal 990) and
+       ``+test=chains`` (failing case, full tracker, core reset in mid-chain,
+       migration copy with a chain open). pipeline.m with three slots and the
+       chain mutants. No bench run holds one port's write credits back while
+       the others work, and pipeline.m has one port without credits, so the
+       coupling of the ports is not tested.
+   * - S7
+     - A core reset while a migration's last copy write waits in the new
+       group's channel, after its table write was carried out on another
+       port. The reset of that channel's scheduler drops the copy write, and
+       the table maps the page to a check page with one line missing.
      - serious, open
-     - Specified: the second access takes a free slot chained behind the
-       tail, filled by a hand-over from the slot ahead (plan, section
-       "Chained slots"). Its own review found a read answered ahead of an
-       earlier waiting read (R-W-R), a chain that could fork without the E5
-       bypass, a full-tracker deadlock through the free rule, and a free
-       before a displaced lane was copied. All four are fixed in the
-       specification. The hand-over can be held by a write to its lane in
-       every cycle, as a fill beat can, and that is accepted. The landed RTL
-       is not changed yet. An RTL trial of the chain reached 828 per kcycle,
-       and 998 once a write-back line was read ahead of its port's ready, but
-       its layout missed setup by 44.7 ps, so it was not landed.
-     - Bench runs ``+test=repeat`` (126, goal 990) and ``+test=chains``
-       (failing case, full tracker, core reset in mid-chain, migration copy
-       with a chain open), both listed as misses until the RTL lands.
-       pipeline.m with three slots and the chain mutants.
+     - The outcome is stated (interface document, section "Core reset
+       alone"): a migration under way at a core reset leaves the page's check
+       words undefined until software writes the entry and the page again.
+       A fix would hold the table write until the new group's port has every
+       credit back, and would still lose the writes of slots that were
+       retargeted to the new page. Not made in this change.
+     - None. No bench run resets the core during a migration.

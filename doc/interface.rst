@@ -224,6 +224,11 @@ Rules for each port:
 * A command credit stands for a place in the channel's command queue. The
   channel returns it when the command leaves that queue, not when the access
   completes, to avoid limiting the engine to 16 accesses per round trip.
+* Write-backs leave the tracker one at a time over all four ports. A port
+  without write-beat or command credits therefore delays the write-backs of
+  every port, and through them chained slots, frees and finally req_ready.
+  The channel must return every credit within a bounded time, and never wait
+  for anything that the engine does on another port.
 
 Write beats
 -----------
@@ -261,7 +266,9 @@ Id         Use
 
 At most one read with a given id is outstanding at a time over all four ports.
 Ids 64 to 66 are sent only on port TABLE_GROUP. A write command carries the id
-of the slot that holds the line, and the channel returns nothing for it.
+of the slot that held the line at its buffer read, and the channel returns
+nothing for it. That slot may have been freed and taken again by the time
+the command is sent.
 
 Channel ordering
 ----------------
@@ -536,6 +543,11 @@ Core reset alone
   memory holds the writes accepted before the reset up to some point in
   acceptance order, never a later write without an earlier one.
 * The remap cache is swept before the first request is accepted.
+* A migration under way is abandoned. Its copy writes and its table write
+  may each have been carried out or lost with the reset of their port's
+  scheduler, in any combination, so the page's check words are undefined
+  until software writes the table entry and the page again. The engine does
+  not guard against this.
 
 Ring reset alone
 ----------------

@@ -115,13 +115,23 @@ of the 8 words, and a dirty bit.
   line out of the buffer clears dirty, so a write that attaches during the
   write-back sets dirty again and the slot writes back once more.
 * One write-back is in flight at a time, over all four ports. Its buffer read
-  does not wait for the port's ready. The line is held at the router's input
-  until the port takes it, and the next write-back's buffer read may take
-  place in that same cycle. A port whose write staging is full (no write-beat
-  credits) therefore holds back the write-backs of the other ports too, until
-  its credits return.
-* A slot is freed only when it is not dirty, no read waits, its write-back
-  data have left, no copy or sequencer operation holds it, no chained slot
+  does not wait for the port's ready. The line is held in the tracker's
+  write-back register, with the address and id of its buffer read, until the
+  port takes it, and the next write-back's buffer read may take place in that
+  same cycle. A port takes a line when its write staging is free and its
+  command queue has room, and the write command then stands in the port's
+  command order ahead of every later command of that port. This is the one
+  event that ends a write-back for the free rule, the hand-over and the
+  migration steps below. A port whose staging or queue stays full (no
+  write-beat or command credits) therefore holds back the write-backs of the
+  other ports too, and through them chains and frees, until its credits
+  return.
+* Which dirty slot is read next is free. A stream of E5 response reads can
+  hold back write-back and server reads for as long as it lasts, as an E5
+  word write can hold a fill beat. We accept this, because every stated
+  workload leaves idle read cycles.
+* A slot is freed only when it is not dirty, no read waits, its port has
+  taken its write-back line, no copy or sequencer operation holds it, no chained slot
   behind it still waits for its line, and no request in E4 or E5 matched it.
 * The slot table is written at the end of E5. A request in E4 sees the
   allocation of the request in E5 through the E5 bypass. The E6 compare is
@@ -156,8 +166,10 @@ the fill.
   access to a word with a waiting read chains a further slot.
 * The chained slot is filled from the slot ahead of it instead of from a
   channel. This hand-over starts once the slot ahead is filled, has no
-  waiting read and is not dirty, so its own reads have left and its
-  write-back has started. The tracker then copies the line ahead into the
+  waiting read and is not dirty, and its port has taken its write-back
+  line, so its own reads have left and its write is in the port's command
+  order. A chained slot may be freed before the slot ahead, and a new fetch
+  of the line then follows that write on the same port. The tracker then copies the line ahead into the
   chained slot's line, except the words that the chained slot has written,
   with the mask taken from the written bits in the cycle of the lane's write.
   The chained slot counts as filled only when its hand-over has ended, that
@@ -165,10 +177,9 @@ the fill.
   its own writes covered every word earlier. It then serves its waiting reads
   and writes back its own writes by the usual rules.
 * The slot ahead is freed only once the chained slot counts as filled, and
-  then by the usual rule. Its write-back starts before the hand-over, and
-  write-backs leave one at a time in the order of their buffer reads, so the
-  chain's write-backs leave in chain order and the channel's per-address
-  order keeps memory right.
+  then by the usual rule. Its write-back is taken by the port before the
+  hand-over starts, so the chain's write-backs leave in chain order and the
+  channel's per-address order keeps memory right.
 * Chains may be of any length.
 * One hand-over runs at a time, and slots ready for one take turns in
   round-robin order. Each lane is read in a cycle when no response, server or
@@ -249,10 +260,10 @@ nothing. The sequencer takes entries in order, one at a time:
    ahead of waiting requests. Each attaches to or allocates the slot of the
    old line like a whole-line read. Once the fill has arrived and its waiting
    reads are served, the slot is retargeted to the new line, marked dirty in
-   every word and written back. A copy completes when the router takes that
+   every word and written back. A copy completes when its port takes that
    write-back.
 5. It injects a write of the new entry into the table line, through a slot
-   (read, merge, write back), and waits for the router to take the write-back.
+   (read, merge, write back), and waits for its port to take the write-back.
 6. It writes the new entry into the remap cache, frees the lock entry and
    counts the migration.
 
@@ -571,12 +582,16 @@ the second access takes a chained slot. Counted over every sequence of the
 four pair kinds, a check line holds one fetching slot and 4.0 chained ones,
 and 3.375 of its slots write back. That is 6.75 write beats and 4.4
 commands in 16 cycles on one port, within the port's rate and the 16 command
-credits. Chains complete one link after another, each link taking about 5
-to 7 cycles (the reads ahead, the write-back start, the hand-over), and the
-one hand-over unit is busy about half the time. A slot therefore lives about
-RT + 35 cycles, and at RT = 100 the tracker holds about 5 x 135 / 16 = 42
-slots of 64. The workload crosses a page every 1,024 requests, so the
-prefetch costs two cycles in 1,024, and we expect about 998 per kcycle.
+credits. Chains complete one link after another. A link takes the reads
+ahead, the write-back's buffer read and its taking by the port, and a
+hand-over of 2 to 3 cycles, because response reads and E5 word writes take a
+lane in about half the cycles each. That is about 8 to 10 cycles a link, with
+the one hand-over unit busy about three quarters of the time. A slot
+therefore lives about RT + 48 cycles, and at RT = 100 the tracker holds about
+5 x 148 / 16 = 46 slots of 64. The one write-back in flight carries 3.375
+lines in 16 cycles, about half its rate. The workload crosses a page every
+1,024 requests, so the prefetch costs two cycles in 1,024, and we expect
+about 998 per kcycle.
 
 Latency
 -------
@@ -636,13 +651,16 @@ messages.m, verifier run alone     5,029,215    21,399,011   23 s      no error
 pipeline.m, verifier run alone     27,920,681   103,452,354  253 s     no error
 messages.m, ``make``               5,029,215    21,399,011   24 s      no error
 pipeline.m, ``make``               27,920,681   103,452,354  277 s     no error
+pipeline.m, hand-over after the    27,917,957   103,442,474  270 s     no error
+port takes the line, ``make``
 =================================  ===========  ===========  ========  ========
 
 Neither model found an error in the rules as this document states them. The
 ``make`` run builds and runs both models in 5 min 17 s, on a machine running
 other jobs (load average about 9). pipeline.m then had 23 s left under the
 300 s limit, so a loaded machine can push it past the limit and fail the
-run. The Makefile was
+run. The last row is pipeline.m alone after the hand-over's wait for the
+port (load average about 10). The Makefile was
 also seen to fail, on a model with a removed rule and on a time limit of 5 s.
 
 Every cover statement of both models was hit (migration drained with the new
@@ -738,8 +756,8 @@ The plan left these open. The RTL follows the same choices:
 * E5 responses have priority over waiting reads, and a write-back buffer read
   takes a cycle without a response read.
 * A read that must answer stalls at E5 when no response credit is left.
-* The buffer read of a write-back clears dirty, and the router takes the line
-  later. A copy or table write completes when the router takes its
+* The buffer read of a write-back clears dirty, and the port takes the line
+  later. A copy or table write completes when the port takes its
   write-back.
 * A free is decided on the state at the start of the cycle, and a freed slot
   is allocated again at the earliest in the next cycle.
@@ -762,7 +780,13 @@ What the models leave out
   its own.
 * Command and write-beat credits, four ports (one port is modelled), the
   buffer read latency and the replay path through E1 (the model replays
-  through E0, one cycle later, in the same order).
+  through E0, one cycle later, in the same order). The one port takes a
+  write-back line at any cycle, so the model holds a line at the port for
+  any number of cycles, but the coupling of ports through the one
+  write-back in flight is not modelled.
+* The model did not find the case of a chained slot freed while the write of
+  the slot ahead still waited at the port (design review, S6). It came from
+  the review, and the model's hand-over waits for the port since.
 
 Counterexamples as tests
 ------------------------

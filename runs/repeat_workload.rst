@@ -1,6 +1,6 @@
-============================================
-Repeat workload on the RTL of the first pass
-============================================
+===============
+Repeat workload
+===============
 
 The repeat workload (interface document, section "Throughput and latency")
 accesses every data line twice in a row, in read-read, read-write,
@@ -39,30 +39,23 @@ found four serious faults in the first wording, all fixed in the
 specification, and the pipeline model was extended to three slots with the
 chain rules (plan, section "Model checking").
 
-The RTL of the chain is not landed. An RTL trial of the chain, on a branch,
-first reached 828 per kcycle on the same run: the hand-over waits for the
-slot ahead to start its write-back, and one port took a write-back at best
-every 5 cycles (about 8 measured), because a line was read only once its
-port was ready. The chains queued behind the write-backs and used all 64
-slots (932 write-backs in 7,657 cycles, 31 cycles from a fill to the start of
-the write-back ahead). Reading the line without waiting for the port's ready,
-with one write-back in flight at a time, took the trial to 998 per kcycle and
-chained-slot lifetime from about 247 to 165 cycles, with up to 63 slots in
-use. Every other bench run passed on it. That write-back change is not yet
-in the specification, and it lets one port that holds ready low block the
-others' write-backs.
+The RTL of the chain first reached 828 per kcycle on the same run: the
+hand-over waited for the slot ahead to start its write-back, and one port
+took a write-back at best every 5 cycles (about 8 measured), because a line
+was read only once its port was ready. The chains queued behind the
+write-backs and used all 64 slots (932 write-backs in 7,657 cycles, 31 cycles
+from a fill to the start of the write-back ahead). Reading the line without
+waiting for the port's ready, with one write-back in flight over all ports,
+took it to 998 per kcycle and the chained-slot lifetime from about 247 to 165
+cycles, with up to 63 slots in use. That change went into the specification
+and had its own review (design review, case S6). The review showed that a
+chained slot could then be freed while the write of the slot ahead still
+waited at its port, so the hand-over now starts only once the port has taken
+that line. The figure stayed at 998.
 
-The trial synthesized to 117,978 cells (27,602 flops, 114,747 and 26,996
-before) and met the synthesis estimate with 21 ps to spare, but its layout
-(``make final`` on the branch, 2026-12-24 15:04) missed setup by 44.7 ps at
-SS, with hold met (+4.8 ps). The worst path of the estimate runs from the E5
-stall flop to the write enable of a buffer lane, through the hand-over's
-write arbitration. Its clock tree also missed: the latest clk_core sink at SS
-was 402.1 ps (limit 380 ps), with the buffer region's mean at 394.3 ps
-against the plan's 363.5 ps, the same region that the macro-grid trial moved
-late (``runs/power_grid_trial.rst``). The buffer region's leaf tree therefore
-needs a re-balance before either change can land. The trial is not landed,
-and until the RTL lands the run stays a listed miss in signoff/pending.
+The layout of the chain with the first clock tree missed its insertion limit
+in the buffer region; the tree stage was changed for it
+(``runs/clock_rebalance.rst``).
 
 Before and after
 ----------------
@@ -70,11 +63,16 @@ Before and after
 =============================  ===================  ========
 RTL                            repeat figure        goal
 =============================  ===================  ========
-first pass (landed)            126 (129 at seed 1)  990
-chain trial, not landed        828                  990
-chain trial, write-back ahead  998                  990
-of ready, not landed
+first pass                     126 (129 at seed 1)  990
+chain, write-back at ready     828                  990
+chain, write-back read ahead   998                  990
+of ready, hand-over after the
+port takes the line (landed)
 =============================  ===================  ========
+
+The landed figure is from ``make sim`` on the landed RTL (2026-12-24); the
+sign-off bench check gives its own figure in ``runs/README.rst``. The runs
+``+test=repeat`` and ``+test=chains`` are now in design.json.
 
 Tests for the mutant survivors
 ------------------------------

@@ -537,7 +537,7 @@ ruleset router_ready: boolean; pick: SlotId do
       for s: SlotId do
         if handover_start = SLOTS & slot[s].state = SlotFetching & slot[s].ahead < SLOTS then
           alias a: slot[slot[s].ahead] do
-            if a.state = SlotReady & NoWaiting(slot[s].ahead) & !a.dirty then
+            if a.state = SlotReady & NoWaiting(slot[s].ahead) & !a.dirty & !a.writing then
               handover_start := s;
             end;
           end;

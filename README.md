@@ -42,7 +42,6 @@ The test command is `make check`, which `.ci/run` calls after installing what it
 |---|---|
 | `make sim` | the testbench runs listed in `design.json` |
 | `make sim-gates` | the same runs with a checker of the regional gate timing and the buffer lane reads bound into the RTL |
-| `make sim-open` | the bench runs that fail on the present RTL and stand in `signoff/pending` (`+test=repeat`, `+test=chains`) |
 | `make synth` | synthesis into `build/vet_engine/synth/` |
 | `make floorplan pdn place cts route eco final` | the layout stages, each with a database and DEF checkpoint |
 | `make equiv` | the synthesized netlist against the RTL, and the final netlist against the synthesized one |
