@@ -138,16 +138,15 @@ buffer    8,711       100    4, 4, 12       164.1       93.5
 control   492         45     2, 6           109.8       62.4
 ========  ==========  =====  =============  ==========  ==========
 
-The lookup region comes out latest, at 186.8 + 175.9 = 362.7 ps at SS and
-225.0 ps at FF. The other regions, the free leaves and the macros are padded
-to 10 ps under it at SS, which is 352.7 ps, and to 218.8 ps at FF in the same
-proportion.
+In this estimate the lookup region comes out latest, at 186.8 + 175.9 =
+362.7 ps at SS and 225.0 ps at FF. The other regions, the free leaves and the
+macros are padded to 10 ps under it at SS, which is 352.7 ps, and to 218.8 ps
+at FF in the same proportion.
 
 The plan's first target of 110 ps at the hub is not reachable with this
 outline: the mux alone costs 46 ps at SS, and the hub is 199 um of wire from
 the pin. The first target of 330 ps mean is missed by about 44 ps for the same
-reason, and the limit of 380 ps on the latest sink leaves about 17 ps above
-the planned mean.
+reason.
 
 Planned arrivals
 ----------------
@@ -155,18 +154,33 @@ Planned arrivals
 Arm lengths run from the hub to each tap as placed on the second netlist
 (tracker 31 um, lookup 90 um, control 91 um, buffer 95 um). On the netlist of
 the shift clock run the tracker tap moved next to the hub (9 um), and the
-others are 82 to 89 um away. The gate arrivals below are kept, since the
-routed ones stay within the tolerance.
-Times are in ps, midway between early and late.
+others are 82 to 89 um away.
+
+The stage model above was derived before routing, and the routed layouts of
+the present tree show where it is off. The trunk and arms arrive 10 to 24 ps
+earlier at SS than the model gives. The leaf trees route 10 to 25 ps earlier
+than their estimate, and by a different amount in each region (the lookup
+region, with the longest upper-level wires on M6 and M7, the most), so the
+region that the estimate puts last is not the one that comes last once
+routed. The planned arrivals are therefore taken from the two routed layouts
+of this tree (``runs/clock_rebalance.rst``: the layout with ICGx8DC gates and
+the one after the last hand-over change). Each gate keeps its own planned
+arrival, the mean of the two. All regions share one planned mean, the mean
+of the eight region means, because the balance aims every region at one
+target. Times are in ps, midway between early and late.
 
 ========  =========  =========  =========  =========
 region    gate SS    mean SS    gate FF    mean FF
 ========  =========  =========  =========  =========
-lookup    186.8      362.7      122.5      225.0
-tracker   174.7      352.7      112.8      218.8
-buffer    188.1      352.7      123.6      218.8
-control   187.1      352.7      122.7      218.8
+lookup    168.8      343.5      121.4      228.2
+tracker   161.8      343.5      115.6      228.2
+buffer    171.9      343.5      124.2      228.2
+control   166.6      343.5      119.5      228.2
 ========  =========  =========  =========  =========
+
+The latest sink may then lie up to 36.5 ps above the planned mean at SS
+before the insertion limit is reached. The routed layouts put it 14 to 29 ps
+above.
 
 Limits
 ------
@@ -196,10 +210,10 @@ Known weaknesses
   This is reported, not bounded. Sign-off asks for a buffer at every port
   that switches, and clk_scan is a plain input in the functional mode.
 
-- The estimate of the leaf trees runs 10 to 25 ps late against the routed
-  design, and the model above follows the estimate. Routed region means
-  therefore sit 10 to 21 ps under the planned ones at SS, which the plan
-  tolerance still covers (``runs/cts_route.rst``).
+- The balance works on estimated wire, which is 10 to 25 ps late and by a
+  different amount in each region, so the routed region means spread by up to
+  28 ps (334.5 to 362.2 ps at SS on the layout after the last hand-over
+  change) and the skew reaches 52.9 ps of its 60 ps limit.
 - The ring tree's balance rests on the estimated delay from the clk_ring pin
   to its mux. The routed trees differ by about 15 ps at FF in shift mode.
 - The taps follow the placed cells. A new netlist moves them, and with them the

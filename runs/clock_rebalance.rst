@@ -47,6 +47,8 @@ Layout                         insertion    skew        setup,
 combined, tree as before       387.9        49.1        +19.5, +3.5
 first buffer at its gate       377.5        44.6        +34.3, +5.9
 and ICGx8DC gates              357.7        40.4        +18.7, +5.2
+the same, after the last       372.8        52.9        +39.3, +3.2
+hand-over change
 =============================  ===========  ==========  ===========
 
 Slack is the router's own, on its extraction, worst of both modes for hold.
@@ -61,6 +63,11 @@ buffer    172.4      343.8      124.7      227.5
 control   170.5      335.6      123.0      223.5
 ========  =========  =========  =========  =========
 
-These layouts came before the last change to the hand-over condition in the
-tracker, so their netlist is not the landed one. The landed layout's figures
-are in ``runs/README.rst``.
+The last row's netlist differs only by the hand-over condition, yet its
+buffer region came 18 ps later (mean 362.2 ps at SS) and its lookup region
+11 ps earlier (334.5 ps). The balance works on estimated wire, whose error
+differs by region (``doc/trunk_plan.rst``, Known weaknesses), so the planned
+arrivals of the trunk plan are now taken from these two routed layouts. The
+estimated wire of the clock nets does not follow set_wire_rc -clock in this
+router (a trial with M6 values gave the same tree to the picosecond), so
+that setting was left at M5.
