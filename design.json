@@ -53,8 +53,8 @@
       "+test=backpressure",
       "+test=core_reset,ring_reset",
       "+test=resets",
-      "+test=repeat",
-      "+test=chains"
+      "+test=repeat,chains",
+      "+test=idle_gates,repeat_deep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,20 +73,3 @@ port takes the line (landed)
 The landed figure is from ``make sim`` on the landed RTL (2026-12-24); the
 sign-off bench check gives its own figure in ``runs/README.rst``. The runs
 ``+test=repeat`` and ``+test=chains`` are now in design.json.
-
-Tests for the mutant survivors
-------------------------------
-
-The survivors of the last sign-off mutant run were applied by hand, one at a
-time, to a copy of the RTL, and every bench run was repeated with and without
-the gate and lane-read checker (``make sim-gates``). The migration run's exact
-edge counts (interface document, section Migration) catch the control region
-clocked on the falling edge at the ports (probe after 10 edges, expected 11).
-The checker catches the idle counter read at the wrong index (a gate stays
-open) and the lane read enables stuck at 1 (25,912 lane reads in the latency
-run, 194 to 215 allowed), but sign-off's bench sees only the ports, so only
-the first counts toward its score: sign-off's function checks in the CI
-rehearsal of commit 615b121 caught 24 of 30 (23 before) and 17 of 20 in
-control logic. The LRU bit of a swept set, the reset of lru_deferred and of
-the response FIFO count, and the dropped ct_wake change nothing at the ports
-within a legal reset, and no test caught them.
