@@ -79,9 +79,9 @@ reason = "each domain's synchronized reset is synchronized again in the other do
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.answer_rdata[16]"]
+from = ["u_ring.*"]
 to = ["scan_out"]
-reason = "the last flop of the ring-domain scan chain drives scan_out[15], which carries data only in shift mode, where clk_scan clocks both trees"
+reason = "the last flop of the ring-domain scan chain drives scan_out[15], which carries data only in shift mode, where clk_scan clocks both trees; the chain is stitched by location, so its last ring flop changes with the placement"
 
 # PORTS
 # The specification gives the scan ports a budget in shift mode only. In
