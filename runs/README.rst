@@ -186,3 +186,39 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 132,795
      - this table
+   * - macro grid and chained slots together, tree as before, ``make final``, 2026-12-24
+     - GDS; clock insertion 387.9 ps at SS, over 380
+     - +19.5
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 117,978 synthesized
+     - clock_rebalance.rst
+   * - first leaf buffer at its gate, then ICGx8DC gates, from the tree stage
+     - GDS; insertion 377.5 ps, then 357.7 ps
+     - +34.3, +18.7
+     - 0
+     - +5.9, +5.2
+     - none
+     - 0
+     - same placement
+     - clock_rebalance.rst
+   * - mutant check with the extra bench, RTL with chained slots, ``--only mutants``
+     - mutants 25 of 30, 18 of 20 in control (23 and 17 before)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - ``make signoff SIGNOFF_ARGS=--record``, clean checkout of e82a373, 18:55 to 20:32
+     - SIGNOFF FAIL: crossings (stale chain-end entry, fixed in 7471dd0 and passed ``--only crossings``), mutants open; own checks pass; insertion 372.8 ps, skew 52.9 ps
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, 134,672 placed, 68.4%
+     - signoff_record.rst

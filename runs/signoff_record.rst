@@ -1,41 +1,40 @@
-Whole sign-off run on the frozen layout
-=======================================
+Whole sign-off runs
+===================
 
-``signoff run signoff/vet_engine.toml -j 6 --record`` ran from 04:26 to
-05:58 UTC on 2026-12-24 (91 minutes, 37 GB at most) on the layout of commit
-300b311 (``make final`` at 04:26 UTC, RTL frozen at 0001ddf), both modes at
-the slow, typical and fast corners. It wrote ``runs/signoff.csv``.
+Run on the layout with chained slots
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+e82a373 with an empty build folder, from 18:55 to 20:32 UTC on 2026-12-24:
+synthesis and the whole layout flow to GDS (8 threads), then
+``signoff run signoff/vet_engine.toml -j 6 --record`` (18:59 to 20:30, 91
+minutes) and the own checks. It wrote ``runs/signoff.csv``. The layout is the
+one that ``runs/clock_rebalance.rst`` names as the layout after the last
+hand-over change; a rebuild gave the same figures to the picosecond.
 
 .. code-block:: text
 
-   FAIL  ir           0 of 2 items passed, 1730 s
-           fail drop/VDD: 3.099 % (at most 3), 21.7 mV at u_line_buffer.g_lane[1].u_lane.u_macro (168.66, 118.128)
-           fail drop/VSS: 3.4197 % (at most 3), 23.9 mV at u_line_buffer.g_lane[7].u_lane.u_macro (187.02, 36.528)
-   OPEN  mutants      1 of 2 items passed, 3083 s
-           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
-   SIGNOFF FAIL vet_engine (not signed off): 26 passed; failed: ir; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  crossings    7 of 9 items passed, 208 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring.answer_rdata[30] (clk_ring) to scan_out[15] (clk_core).
+           fail other/u_ring.answer_rdata[16]: u_ring.answer_rdata[16], scan_out: matches no crossing that an earlier entry has not taken
+   OPEN  mutants      1 of 2 items passed, 3154 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL vet_engine (not signed off): 26 passed; failed: crossings; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Results
--------
+The own checks of ``make signoff`` all passed (reset-x and its cases, equiv,
+scan-shift and its cases, check_floorplan, check_clock, check-gating,
+check-vt, check-cases): 10 passed, 1 failed (the sign-off run).
 
-.. list-table::
-   :header-rows: 1
+crossings. The ring-domain scan chain ends on whichever ring flop the
+stitching by location puts last, which moved from answer_rdata[16] to
+answer_rdata[30], and the entry named the old flop. The entry now names the
+unit (``from = ["u_ring.*"]``, ``to = ["scan_out"]``, commit 7471dd0), and
+``signoff run ... --only crossings`` on the same layout passed. The whole run
+was not repeated, so no whole run has passed crossings on this layout.
 
-   * - check
-     - result
-   * - lock, design, bench, coverage, gatesim, size, equiv, rtl, structure,
-       crossings, placement, macros, grid, routing, power, drc, lvs, corners,
-       parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-       goals
-     - pass
-   * - ir
-     - fail, 3.10% VDD and 3.42% VSS
-   * - mutants
-     - open, 23 of 30 over all modules (listed); 17 of 20 in control logic
-   * - frozen, antenna, rebuilt, levels, faults, record
-     - not applicable (nothing frozen, no antenna rules in the kit, no
-       committed views, no hardened blocks, no planted faults; the figures
-       were recorded)
+mutants. 25 of 30 over all modules (bar 26), 18 of 20 in control. The
+survivors and the attempts are in ``runs/mutants.rst`` and stay listed in
+``signoff/pending``.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -43,100 +42,80 @@ Results
    * - figure
      - value
    * - setup slack, func SS
-     - +31.2 ps, scan_in[15] to u_ring.stage_data[0][3] under the 851 ps bound from clk_core to clk_ring
+     - +47.2 ps, rsp_ready to u_lookup.u_response_queue.read_ptr[3]
    * - hold slack, func FF
-     - +7.5 ps, wr_data[255] to wr_data[111] of channel port 2 (a scan path)
+     - +5.2 ps, req_check[52] to u_lookup.u_ingress.entry_check[3][52]
    * - setup slack, shift SS
-     - +5.52 ns
+     - +5.53 ns
    * - hold slack, shift FF
-     - +1.1 ps, u_ring.rn_cmd_toggle to u_control.u_request_sync.stage1 (the two trees, one clock in shift mode)
+     - +4.1 ps, req_check[52] to u_lookup.u_ingress.entry_check[3][52]
    * - port register skew, func SS
-     - 17.1 ps of 42.6 ps allowed, 2,868 port registers
-   * - clock pin slew, TT
-     - 29.0 ps of 60 ps
-   * - coverage
-     - 98.5% of lines, 97.8% of branches
+     - 27.7 ps of 42.6 ps allowed, 2,868 port registers
+   * - clock tree, func SS
+     - mean arrival 350.0 ps, skew 52.7 ps; clock pin slew 31.7 ps of 60 ps (TT)
+   * - static drop, 30 um bumps
+     - 1.89% VDD (13.2 mV at clock_macro_13), 2.12% VSS (14.9 mV at lane 6)
    * - power, workload at TT
-     - 153.6 mW (cells 49.9 mW, macros 103.7 mW)
+     - 154.2 mW (macros 103.8 mW, sequential 32.0 mW, clock 14.3 mW)
+   * - coverage
+     - 98.6% of lines, 98.0% of branches
+   * - bench goals
+     - 996 per kcycle, 998 per kcycle on the repeat workload, 8 cycles hit to channel
    * - placed cells, utilization
-     - 132,795, 67.2%
+     - 134,672, 68.4%
    * - wire length, vias
-     - 1,078,856 um, 1,454,928
+     - 1,124,673 um, 1,472,859
    * - DRC
-     - 0 markers judged; 72,620 in 13 rules that stock blocks break too, on 88 of 437 windows
+     - 0 markers judged; 73,687 in 15 rules that stock blocks break too, on 88 of 437 windows
 
-The worst setup path at SS is the ring chain's scan input in the functional
-mode. scan_in[15] is timed against clk_core with its 100 ps outside budget,
-counted from the mean clock arrival, and reaches the ring chain's first flop
-through the seven hold cells that shift mode needs, under the 851 ps bound
-between the two clocks:
+Paths and power through the SRAM macros rest on their typical-only models,
+so the slack through them, the power and the drop are estimates.
 
-.. code-block:: text
+=============================  ==================  ==================
+Figure                         run on 300b311      run on e82a373
+=============================  ==================  ==================
+setup, func SS                 +31.2 ps            +47.2 ps
+hold, func FF / shift FF       +7.5 / +1.1 ps      +5.2 / +4.1 ps
+static drop VDD / VSS          3.10 / 3.42% (40    1.89 / 2.12% (30
+                               um bumps)           um bumps)
+mutants, all / control         23 / 17             25 / 18
+repeat workload                no figure (126)     998 per kcycle
+synthesized cells              114,731             117,783
+placed cells                   132,795             134,672
+=============================  ==================  ==================
 
-   Startpoint: scan_in[15] (input port clocked by clk_core)
-   Endpoint: u_ring.stage_data[0][3]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_ring)
-                                 0.3960 ^ u_lookup.lru_deferred_index[3]$_DFFE_PP_/CLK (reference register)
-                       0.1000    0.4960 v input external delay
-        0.0447    0.5514 v hold20291/Y (HB2xp67_ASAP7_75t_L)
-        0.0794    0.6308 v hold19843/Y (HB4xp67_ASAP7_75t_L)
-        0.0767    0.7075 v hold19844/Y (HB4xp67_ASAP7_75t_L)
-        ...
-                                 0.8026   data arrival time
-                       0.8510    0.8510   max_delay
-                      -0.0163    0.8347   library setup time
-                                 0.0321   slack (MET)
+Earlier run on the frozen layout
+--------------------------------
 
-The report of this path reads +32.1 ps, and the run's setup figure +31.2 ps.
-
-Memory peaked at 37 GB of 47 GB with six checks at once.
-
-Misses and what followed
-------------------------
-
-- ir. The worst points are the supply pins of the check-line buffer macros,
-  and on VSS also the cells of the southwest corner, 40 um from the nearest
-  VSS bump. Sign-off adds the specification's 3 mW and 2 mW per macro to the
-  power that the macros' Liberty models give (63.8 mW in all), so the macros
-  carry 103.7 mW against the 40 mW that the specification states. The feed
-  points moved to 30 um bump arrays set a quarter pitch in
-  (``doc/power_plan.rst``), which leaves the layout unchanged.
-  ``signoff run signoff/vet_engine.toml --only power,ir`` on the same
-  layout with the new feed points (06:07 to 06:32 UTC) then passed: 2.86% on
-  VDD and 2.48% on VSS, both at the buffer macro g_lane[6].
-- mutants. The seven survivors are listed in ``signoff/pending`` with what
-  each changes. None of them is caught by a test written from the
-  specification, since none changes what the ports show.
-
-Not covered by this run: the shift-mode insertion delay, which is the
-project's own check (open at 394.3 ps, ``signoff/pending``). Figures that
-rest on the macros' typical-only models (the remap and buffer read paths,
-macro power, static drop) are estimates.
-
-A second whole run on the same layout with the 30 um feed points started at
-06:56 UTC. It stopped at 08:13 with no space left on the build machine's disk,
-which trial layouts had filled, after lock, size, placement, structure, grid,
-design, crossings, coverage and equiv had passed. It was not repeated, so the
-feed point change rests on the power and IR checks alone.
+The first whole run (commit 300b311, 04:26 to 05:58 UTC on 2026-12-24, 91
+minutes, 37 GB at most) ended SIGNOFF FAIL on the static drop at the 40 um
+bumps (3.10% VDD, 3.42% VSS, at the check-line buffer macros) with the
+mutants open at 23 of 30. The feed points moved to 30 um bump arrays (2.86%
+and 2.48% on that layout, ``--only power,ir``), and the macro supply bars
+were joined over their length (``runs/power_grid_trial.rst``).
 
 Worst register-to-register paths
 --------------------------------
 
-``make worst-paths`` on the same layout (router's extraction, func mode, one
-corner per session, 2026-12-24), clk_core paths from a flop or macro clock
-pin to a flop or macro data pin, port and crossing paths left out:
+``make worst-paths`` on the layout of the run above (router's extraction,
+func mode, one corner per session, 2026-12-24), clk_core paths from a flop or
+macro clock pin to a flop or macro data pin, port and crossing paths left
+out:
 
 ==========  ======  =====================================================  ========================================================
 Check       Slack   From                                                   To
 ==========  ======  =====================================================  ========================================================
-setup, SS   +18.2   u_router.g_port[2].u_port.head_id[1]                   u_line_buffer.g_lane[0].u_lane.u_macro/wen_in
-setup, SS   +21.4   u_tracker.slot_beat[4]                                 u_tracker.srv_pick_oh[56]/D
-setup, SS   +25.9   u_tracker.slot_beat[4]                                 u_tracker.srv_pick_valid/D
-hold, FF    +7.7    u_router.g_port[2].u_port.wr_data[255]                 u_router.g_port[2].u_port.wr_data[111]/SI
-hold, FF    +7.9    u_router.g_port[1].u_port.wr_data[195]                 u_router.g_port[1].u_port.wr_data[191]/SI
+setup, SS   +39.3   u_tracker.e5_stall                                     u_lookup.u_remap_cache.lru_read/D
+setup, SS   +56.3   u_lookup.u_remap_cache.g_bank[1].g_way[0] macro        u_lookup.u_ingress.req_ready/D
+setup, SS   +56.7   u_router.g_port[2].u_port.head_valid                   u_line_buffer.g_lane[1].u_lane.u_macro/wen_in
+hold, FF    +6.6    u_router.g_port[2].u_port.wr_data[71]                  u_router.g_port[2].u_port.wr_data[17]/SI
+hold, FF    +8.1    u_lookup.install_dpn[17]                               u_lookup.unmapped_dpn[18]/SI
 ==========  ======  =====================================================  ========================================================
 
-The worst setup path is the router's fill arbitration into a buffer lane's
-write enable, and the next ones the tracker's waiting-read server pick. The
-worst hold paths at FF are all scan links, which hold in the functional mode
-too, because the SI pins are timed there. These are the router's figures, not
-sign-off's, and the paths through the macro pins rest on typical-only models.
+The worst setup path is the tracker's E5 stall into the remap cache's LRU
+read, the next ones the remap read into the request ready and the router's
+fill arbitration into a buffer lane's write enable. The worst hold paths at
+FF are scan links, which are timed in the functional mode too. On the layout
+of 300b311 the worst were +18.2 ps (fill arbitration) and +7.7 ps (a scan
+link). These are the router's figures, not sign-off's, and the paths through
+the macro pins rest on typical-only models.
