@@ -182,6 +182,25 @@ The latest sink may then lie up to 36.5 ps above the planned mean at SS
 before the insertion limit is reached. The routed layouts put it 14 to 29 ps
 above.
 
+Measured arrivals
+-----------------
+
+``make check_clock`` on the layout of the whole sign-off run (commit e82a373,
+``make signoff`` of 2026-12-24), routed and extracted, in the functional mode.
+Times are in ps, with the difference from the plan in parentheses.
+
+========  ==============  ==============  ==============  ==============
+region    gate SS         mean SS         gate FF         mean FF
+========  ==============  ==============  ==============  ==============
+lookup    164.4 (-4.4)    334.5 (-9.0)    117.5 (-3.9)    223.5 (-4.7)
+tracker   164.4 (+2.6)    344.7 (+1.2)    117.3 (+1.7)    229.3 (+1.1)
+buffer    171.4 (-0.5)    362.2 (+18.7)   123.6 (-0.6)    239.5 (+11.3)
+control   162.7 (-3.9)    339.6 (-3.9)    116.0 (-3.5)    223.0 (-5.2)
+========  ==============  ==============  ==============  ==============
+
+The latest sink is at 372.8 ps at SS and 248.9 ps at FF, with 52.9 ps and
+36.5 ps of skew.
+
 Limits
 ------
 
@@ -205,8 +224,8 @@ Known weaknesses
 ----------------
 
 - In shift mode the clk_scan port buffer adds about 22 ps ahead of the mux, so
-  the latest sink is about 22 ps later than in the functional mode (394.3 ps
-  at SS, 260.5 ps at FF, skew 43.1 and 43.4 ps, layout of commit 300b311).
+  the latest sink is about 22 ps later than in the functional mode (394.2 ps
+  at SS, 259.9 ps at FF, skew 52.9 and 51.5 ps, layout of commit e82a373).
   This is reported, not bounded. Sign-off asks for a buffer at every port
   that switches, and clk_scan is a plain input in the functional mode.
 

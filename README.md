@@ -2,41 +2,42 @@
 
 vet_engine is the virtualized-ECC translation engine of one HBM channel in a GPU memory controller. For every read or write of a 64-byte data line it finds the check line that holds the line's 64-bit check word, orders the access against others to the same check line, and moves whole check lines over four credit-based channel ports, one per channel group of the stack. A remap cache in eight SRAM macros maps data pages to check pages, a 64-slot tracker with a 64-line check-line buffer merges check words, and a migration sequencer moves check pages between channel groups under a page lock. Configuration and migration commands arrive on a daisy-chained register ring on their own clock.
 
-The block is one flat level in ASAP7 with clk_core at 851 ps: 114,747 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 132,811 cells at 67% utilization, with decap and filler cells in the rest of the rows.
+The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 134,672 cells at 68.4% utilization, with decap and filler cells in the rest of the rows.
 
 ![Routed layout: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is not signed off.** The whole sign-off run on the frozen layout (`runs/signoff_record.rst`) ended SIGNOFF FAIL on the static drop (3.10% VDD, 3.42% VSS, limit 3%). Once the feed points moved to 30 um bump arrays, the power and IR checks passed on the same layout (2.86%, 2.48%); no whole run has been made since, so `make signoff` has not yet given a verdict. Open items stand in `signoff/pending`: the mutant score (24 of 30 over all modules, bar 26), and the repeat workload (126 per kcycle against 990), because the RTL still stalls a second access to a word with a waiting read; the fix, chained tracker slots, is specified and model-checked but not yet in the RTL (`runs/repeat_workload.rst`), and the hand-off SDCs leave reset and shift-mode endpoints unconstrained when read in OpenSTA (`make views-read`). Two trials are not landed because their clock trees missed 380 ps in the buffer region: the chained-slot RTL (998 per kcycle on the repeat workload) and a macro grid that lowers the drop to 1.61% and 2.13% (`runs/power_grid_trial.rst`). Release 1.0 has not been made. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**vet_engine is not signed off.** The last whole run, `make signoff` on a clean checkout of commit e82a373 (`runs/signoff_record.rst`), ended SIGNOFF FAIL with 26 checks passed, crossings failed and mutants open. The crossings miss was an entry that named the last flop of the ring-domain scan chain, which moved with the placement; the entry now names the unit (commit 7471dd0) and `signoff run ... --only crossings` passes on that layout, but no whole run has been made since, so `make signoff` has not yet given a verdict on the present commit. The mutant check catches 25 of 30 over all modules against a bar of 26 (18 of 20 in control logic), counting an extra bench whose checker binds to the clock gate cells and lane macros; the remaining survivors and the three attempts stand in `signoff/pending` and `runs/mutants.rst`. The own checks of that run all passed. A core reset during a migration can leave a page's check words undefined, which the interface document states and `doc/design_review.rst` lists as open (S7). Release 1.0 has not been made. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures below come from the layout of commit 300b311 (`make final`, 2026-12-24 04:26 UTC), the flow's own reports and the project's checks on it, and the whole sign-off run on that layout (`runs/signoff_record.rst`), unless a row names another source. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
+Figures below come from the whole `make signoff` run on a clean checkout of commit e82a373 (2026-12-24, 18:55 to 20:32 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. Commit 7471dd0 changes only a crossing entry, so its layout is the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| setup at SS, func and shift (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +31.2 ps func (scan_in[15] into the ring chain under the 851 ps crossing bound), +5.52 ns shift | sign-off |
-| hold at FF, func and shift (sign-off) | at least 0 | +7.5 ps func, +1.1 ps shift | sign-off |
-| setup and hold, router's own extraction | at least 0 | +18.2 ps SS, +4.0 ps FF func, +3.2 ps FF shift | `make final` |
-| clk_core insertion delay, flops and macros | at most 380 ps | 372.9 ps SS and 249.5 ps FF in func; clk_scan in shift 394.3 ps SS, 260.5 ps FF (reported, not bounded) | `make check_clock` |
-| clk_core skew | at most 60 ps | 43.1 ps SS, 34.7 ps FF; clk_scan in shift 43.1 ps SS, 43.4 ps FF | `make check_clock` |
-| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 20.4 ps (lookup mean, SS) | `make check_clock`, `doc/trunk_plan.rst` |
-| flops behind clock gates | at least 90% | 98.39% | `make check-gating` |
+| setup at SS, func and shift (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +47.2 ps func (rsp_ready into the response FIFO's read pointer), +5.53 ns shift | sign-off |
+| hold at FF, func and shift (sign-off) | at least 0 | +5.2 ps func, +4.1 ps shift | sign-off |
+| setup and hold, router's own extraction | at least 0 | +39.3 ps SS, +3.2 ps FF func, +3.3 ps FF shift | `make final` |
+| clk_core insertion delay, flops and macros | at most 380 ps | 372.8 ps SS and 248.9 ps FF in func; clk_scan in shift 394.2 ps SS, 259.9 ps FF (reported, not bounded) | `make check_clock` |
+| clk_core skew | at most 60 ps | 52.9 ps SS, 36.5 ps FF; clk_scan in shift 52.9 ps SS, 51.5 ps FF | `make check_clock` |
+| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 18.7 ps (buffer mean, SS) | `make check_clock`, `doc/trunk_plan.rst` |
+| flops behind clock gates | at least 90% | 98.43% (27,168 of 27,602) | `make check-gating` |
 | SLVT share of cells | at most 28% | 0% | `make check-vt` |
 | sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | bench (sign-off) |
-| sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 126 (open, RTL of the first pass) | bench `+test=repeat`, 2026-12-24, `runs/repeat_workload.rst` |
+| sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 998 | bench (sign-off) |
 | remap hit to channel port | at most 9 cycles | 8 | bench (sign-off) |
-| static IR drop per rail, fed at the bumps | at most 3% | 2.86% VDD, 2.48% VSS at 153.6 mW (estimate, typical-only macro models) | sign-off `--only power,ir` after the feed points moved |
+| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.89% VDD, 2.12% VSS at 154.2 mW (estimate, typical-only macro models) | sign-off |
 | starting utilization, outline 1.2:1 | 63% | 62.9%, core 221.40 x 184.68 um | floorplan stage |
-| die area, outline frozen at RTL freeze | at most 41,770 um2 | 41,769.9 um2 (223.560 x 186.840 um) | floorplan stage, `runs/rtl_freeze.rst` |
-| synthesized cells at 64 slots | about 80,000 planned | 114,747 (planned size corrected in `doc/spec.rst`) | synthesis |
-| router DRC, overflow | none | 0 markers, no overflow | `make final` |
-| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make equiv scan-shift reset-x` |
-| coverage (sign-off) | 90% of lines and branches | 98.5% of lines, 97.8% of branches | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 24 of 30 (open, `signoff/pending`), 17 of 20 | sign-off function checks, CI rehearsal of commit 615b121 |
+| die area, outline frozen at RTL freeze | at most 41,770 um2 | 41,769.9 um2 (223.560 x 186.840 um) | sign-off goals |
+| synthesized cells at 64 slots | about 80,000 planned | 117,783 (planned size corrected in `doc/spec.rst`) | synthesis, sign-off |
+| router DRC, overflow | none | 0 markers, no overflow | `make final`, sign-off routing |
+| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
+| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30 (open, `signoff/pending`), 18 of 20 | sign-off |
+| clock-domain crossings (sign-off) | every crossing listed with its scheme | failed on a stale entry in the whole run; passes with the entry of commit 7471dd0 (`--only crossings`) | sign-off |
 
 ## Use
 
-The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks, and it fails on any miss that `signoff/pending` does not list. The whole sign-off run (`signoff run signoff/vet_engine.toml -j 6`) took 91 minutes and 37 GB, so it stays outside CI.
+The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks, and it fails on any miss that `signoff/pending` does not list. The whole sign-off run (`signoff run signoff/vet_engine.toml -j 6`) took 91 minutes, so it stays outside CI.
 
 | target | what it does |
 |---|---|
