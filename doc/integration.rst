@@ -31,12 +31,12 @@ clk_scan   south edge                  10 ns, used only with scan_mode = 1.
                                        later in shift mode.
 =========  ==========================  =========================================
 
-On the current layout the latest clk_core sink is at 372.9 ps at SS and
-249.5 ps at FF, with 43.1 ps and 34.7 ps of skew (``make check_clock`` on the
-layout of commit 300b311). The parent balances its spine against these
+On the current layout the latest clk_core sink is at 372.8 ps at SS and
+248.9 ps at FF, with 52.9 ps and 36.5 ps of skew (``make check_clock`` on the
+layout of commit e82a373). The parent balances its spine against these
 figures, and the trunk plan (vet_engine: clock trunk plan) gives each
 region's gate and mean sink arrival. In shift mode clk_scan reaches the
-latest sink at 394.3 ps at SS and 260.5 ps at FF, with 43.1 ps and 43.4 ps of
+latest sink at 394.2 ps at SS and 259.9 ps at FF, with 52.9 ps and 51.5 ps of
 skew. The tester's clk_scan is not balanced against the spine, so that
 insertion is reported and only the skew is held to 60 ps.
 
@@ -135,17 +135,17 @@ scan_out   16 chain outputs. Each SDFHx flop has only QN, so the data invert
 =========  ======================================================================
 
 The chains are balanced and ordered by placement within each region. In the
-layout of commit 300b311 they hold:
+layout of commit e82a373 they hold:
 
-=============  ==========  ============================
-Chains         Clock       Flops each
-=============  ==========  ============================
-0              clk_core    1,772
-1 to 14        clk_core    1,773
-15             clk_ring    402
-=============  ==========  ============================
+=================================  ==========  ============================
+Chains                             Clock       Flops each
+=================================  ==========  ============================
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13    clk_core    1,813
+2, 5, 8, 11, 14                    clk_core    1,814
+15                                 clk_ring    402
+=================================  ==========  ============================
 
-A shift of the longest chain takes 1,773 clk_scan cycles (17.7 us at 10 ns).
+A shift of the longest chain takes 1,814 clk_scan cycles (18.1 us at 10 ns).
 No chain crosses a clock domain or ends on the first stage of a
 synchronizer. ``make scan-shift`` flushes every chain of the final netlist.
 
@@ -197,12 +197,14 @@ Bump size      16 um pads. Every M9 strap of the bump's own rail under the
                pad is fed.
 =============  ==============================================================
 
-With these arrays sign-off measured 2.86% on VDD and 2.48% on VSS on the
-layout of commit 300b311 (``--only power,ir``, ``runs/signoff_record.rst``).
-At the earlier 40 um pitch (VDD at half a pitch, VSS offset by half a pitch)
-the whole sign-off run on the same layout measured 3.10% and 3.42%, over the
-3% limit, so a parent that cannot place bumps at 30 um must feed the block
-differently and rerun the drop. Both figures are estimates, because the
+With these arrays the whole sign-off run on the layout of commit e82a373
+measured 1.89% on VDD and 2.12% on VSS (``runs/signoff_record.rst``), with
+every macro supply bar joined to M5 straps over its length
+(``runs/power_grid_trial.rst``). At the earlier 40 um pitch (VDD at half a
+pitch, VSS offset by half a pitch) the same grid measured 1.97% and 2.86% in
+its trial on the layout of commit 300b311, and the earlier grid 3.10% and
+3.42%. A parent that cannot place bumps at 30 um must therefore rerun the
+drop with its own feed, and the drops of the levels add within the 3% limit. Both figures are estimates, because the
 macros' power comes from typical-only models. The feed points are listed in
 ``signoff/power_sources.toml`` (``make power-sources``).
 
@@ -239,8 +241,28 @@ Notes for the top level:
 
 - Each Liberty file is written with only its own corner loaded. With both
   corners in one session the FF model took the SS minimum period of clk_core.
-- The models are timed from a copy of the functional constraints without the
-  port driving cell, which the model would otherwise count into every arc.
+- The models are timed from a copy of the functional constraints without any
+  port driving cell. The model writer would otherwise count the clock port's
+  driver into every arc (about 25 ps). The data ports lose theirs too,
+  because the models' arcs take the input slew as an index and the top times
+  its own drivers. The views target stops if a driving cell still reaches
+  the model, for example from a file that the SDC sources.
+- The hand-off copy of the functional SDC gives core_rst_n and ring_rst_n a
+  zero input delay on the clock of their synchronizer, without a reference
+  pin. Their requirement is still the 851 ps bound from the pin to the first
+  stage, with no hold check, as in the constraints that sign-off reads. The
+  input delay only gives the first stage a clocked arrival, without which
+  the timer (OpenSTA 3.1.0) counts it as unconstrained. Sign-off's timing of
+  the reset paths was the same with and without it (697.6 ps and 556.4 ps of
+  slack at SS), but the flow's constraints were left as signed off.
+- The shift SDC differs from the one that sign-off reads in a single point.
+  scan_en is 1 in shift mode, but the hand-off copy holds it at the 27,602
+  scan flop enables that its buffer tree reaches and leaves it free at the
+  four regional clock gates' test enables. OpenSTA passes no rising edge
+  through a kit clock gate whose SE is held at 1, so with scan_en held at
+  the port every register behind the gates goes untimed. A free SE passes
+  every edge, as SE = 1 does, and adds only the gates' enable checks
+  against clk_scan. The copy says so in a comment above its case analysis.
 - The models' delay arcs carry no derate, while their setup and hold arcs
   include the block's. The top must put the 5% cell-delay derate on the block
   instance too, and no check derate.
@@ -252,21 +274,36 @@ Notes for the top level:
 ``make views-read`` reads each view once in a fresh session, as integration
 would: the LEF with the three Liberty files in the router, each Liberty file
 in the timer, each mode's SDC on the netlist with the SPEF in the timer, and
-the GDS in KLayout. On the views of the layout of commit 300b311 (written
-2026-12-24) the LEF read gives 223.560 x 186.840 um, 2,542 signal pins (west
-201, east 2,284, south 57), supply on M8 and M9 and obstructions on M1 to M7,
-and every Liberty file matches its pins. The GDS reads as top cell
-vet_engine of the same size, with the 16 macros as empty black boxes. Two
-reads fail, and the run is listed in ``signoff/pending``:
+the GDS in KLayout. A read fails on a tool error, a missing key line or a
+check_setup warning that it cannot parse, and an SDC read fails on any
+unconstrained endpoint. ``make views-read-cases`` shows each read failing on
+a bad input, among them the functional SDC without the core reset's input
+delay and the shift SDC with scan_en held at the port.
 
-- In the functional SDC, core_rst_n and ring_rst_n have no input delay, so
-  the timer leaves the two reset synchronizers' first stages unconstrained.
-  Sign-off times them as reset crossings, but a top that reads the SDC does
-  not.
-- In the shift SDC the timer leaves 52,546 endpoints unconstrained, because
-  a clock gate whose test enable is held at 1 passes no rising edge in
-  OpenSTA. Sign-off and the router time them. A top timed in OpenSTA must
-  time shift mode another way.
+All reads pass on the views written on 2026-12-24 from a copy of the layout
+of commit e82a373, the layout of the last whole sign-off run. The LEF read gives 223.560 x 186.840 um, 2,542 signal pins
+(west 201, east 2,284, south 57), supply on M8 and M9 and obstructions on M1
+to M7, and every Liberty file matches its pins. The GDS reads as top cell
+vet_engine of the same size, with the 16 macros as empty black boxes. The
+SDC reads give:
+
+==========  ==================  ==================  ====================
+Mode        Worst setup (ps)    Worst hold (ps)     Unconstrained
+            SS / TT / FF        SS / TT / FF        endpoints
+==========  ==================  ==================  ====================
+func        40.0 / 167.4 /      23.5 / 13.0 / 6.1   0 (2 without the
+            220.6                                   reset input delays)
+shift       4,625.6 / 5,006.8   19.8 / 12.2 / 4.9   0 (52,546 with
+            / 5,222.9                               scan_en held at the
+                                                    port, on the layout
+                                                    of 300b311)
+==========  ==================  ==================  ====================
+
+These are the timer's figures on the final stage's parasitics, not
+sign-off's. The worst shift setup is the path from scan_en to a clock gate's
+test enable, which the sign-off constraints do not time. In func mode only
+clk_scan has no input delay, and in shift mode only clk_core and clk_ring,
+because no clock is defined on them there.
 
 Not checked on the views: DRC and LVS of the GDS, whether the models' arcs
 match flat timing, pin spacing and pitch, and the Liberty area, which is the

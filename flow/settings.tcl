@@ -159,6 +159,9 @@ set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 set corners {slow fast}
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 
+# VIEWS
+set views_reset_clocks {core_rst_n clk_core ring_rst_n clk_ring} ;# asynchronous reset pins, each with its synchronizer's clock
+
 # TRIALS
 if {[info exists ::env(SETTINGS_EXTRA)]} {
   source $::env(SETTINGS_EXTRA)

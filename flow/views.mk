@@ -13,7 +13,7 @@ VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).gds FORCE
 	@mkdir -p $(@D)/run
 	@{ sha256sum $(FINAL_DIR)/inputs.sha256 flow/views.tcl flow/views_liberty.tcl $(SDC_FUNC) $(SDC_SHIFT) | $(strip_build); \
-	   $(call settings_of,DESIGN AND KIT|PINS|CLOCK TREE|FINAL|TRIALS); echo "VIEW_CORNERS=$(VIEW_CORNERS)"; } > $@.new
+	   $(call settings_of,DESIGN AND KIT|PINS|CLOCK TREE|FINAL|VIEWS|TRIALS); echo "VIEW_CORNERS=$(VIEW_CORNERS)"; } > $@.new
 	$(refresh_stamp)
 
 # The kit has one set of extraction rules, so the final stage writes the same
@@ -84,16 +84,22 @@ views-read: $(if $(filter $(VIEWS_DIR),$(VIEWS_READ_DIR)),$(VIEWS_DIR)/views.sha
 	fi; \
 	exit $$status
 
-# A truncated LEF and an SDC that sources a file outside the views must each
-# fail their read, for their own reason, because the real views can fail the
-# same read for another. The other views of a case are links to the real ones.
-# The abstract must also be refused where the pins are not on the edges that
-# the settings give.
+# A truncated LEF, an SDC that sources a file outside the views, a functional
+# SDC without the core reset's input delay (one endpoint, which the timer
+# reports in the singular) and a shift SDC that holds scan_en at the clock
+# gates must each fail their read, for their own reason, because the real
+# views can fail the same read for another. The other views of a case are
+# links to the real ones. The abstract must also be refused where the pins
+# are not on the edges that the settings give, and the timing model where a
+# port keeps its driving cell.
 VIEWS_CASES_DIR := $(VIEWS_DIR)/cases
+VIEWS_SDC_CASES := sdc_source_missing:sdc:sdc_func:'reads other files' \
+  sdc_reset_no_input_delay:sdc:sdc_func:' 1 endpoints are unconstrained in func mode' \
+  sdc_scan_enable_held:sdc:sdc_shift:'endpoints are unconstrained in shift mode'
 
 views-read-cases: $(VIEWS_DIR)/views.sha256
 	@rm -rf $(VIEWS_CASES_DIR)
-	@for case in lef_truncated:lef:lef:'LEF data .* is discarded' sdc_source_missing:sdc:sdc_func:'reads other files'; do \
+	@for case in lef_truncated:lef:lef:'LEF data .* is discarded' $(VIEWS_SDC_CASES); do \
 	  name=$$(echo "$$case" | cut -d: -f1); reads=$$(echo "$$case" | cut -d: -f2); \
 	  log=$$(echo "$$case" | cut -d: -f3); cause=$$(echo "$$case" | cut -d: -f4-); \
 	  dir=$(VIEWS_CASES_DIR)/$$name; mkdir -p $$dir; \
@@ -103,6 +109,10 @@ views-read-cases: $(VIEWS_DIR)/views.sha256
 	    sdc_source_missing) rm $$dir/$(TOP)_func.sdc $$dir/$(TOP)_shift.sdc; \
 	      cp tests/cases/views_sdc_source_missing.sdc $$dir/$(TOP)_func.sdc; \
 	      cp tests/cases/views_sdc_source_missing.sdc $$dir/$(TOP)_shift.sdc;; \
+	    sdc_reset_no_input_delay) rm $$dir/$(TOP)_func.sdc; \
+	      grep -v -E '^set_input_delay .*\[get_ports \{core_rst_n\}\]$$' $(VIEWS_DIR)/$(TOP)_func.sdc > $$dir/$(TOP)_func.sdc;; \
+	    sdc_scan_enable_held) rm $$dir/$(TOP)_shift.sdc; \
+	      cat $(VIEWS_DIR)/$(TOP)_shift.sdc tests/cases/views_scan_enable_held.sdc > $$dir/$(TOP)_shift.sdc;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory views-read VIEWS_READ_DIR=$$dir VIEWS_READS=$$reads; then \
 	    echo "FAIL: $$name passed"; exit 1; \
@@ -117,3 +127,11 @@ views-read-cases: $(VIEWS_DIR)/views.sha256
 	fi
 	@grep -q 'pin errors' $(VIEWS_CASES_DIR)/pins_moved/views.log || { echo "FAIL: pins_moved failed without pin errors"; exit 1; }
 	@echo "caught: pins_moved ($$(grep -o '[0-9]* pin errors' $(VIEWS_CASES_DIR)/pins_moved/views.log))"
+	@mkdir -p $(VIEWS_CASES_DIR)/model_driven
+	@ln -s $(abspath $(VIEWS_DIR))/$(TOP)_slow.spef $(VIEWS_CASES_DIR)/model_driven/$(TOP)_slow.spef
+	@if RESULTS=$(VIEWS_CASES_DIR)/model_driven FINAL_DIR=$(FINAL_DIR) CORNER=slow SETTINGS_EXTRA=tests/cases/views_model_driven.tcl \
+	     $(PNR) -threads $(PNR_THREADS) -exit flow/views_liberty.tcl > $(VIEWS_CASES_DIR)/model_driven/liberty.log 2>&1; then \
+	  echo "FAIL: model_driven passed"; exit 1; \
+	fi
+	@grep -q 'keep a driving cell' $(VIEWS_CASES_DIR)/model_driven/liberty.log || { echo "FAIL: model_driven failed without a kept driving cell"; exit 1; }
+	@echo "caught: model_driven ($$(grep -o '[0-9]* ports keep a driving cell' $(VIEWS_CASES_DIR)/model_driven/liberty.log))"

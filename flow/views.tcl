@@ -160,6 +160,66 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
+
+# RESET PINS IN THE HAND-OFF COPY
+# The asynchronous reset pins are bounded by a maximum delay to their
+# synchronizer's first stage, which OpenSTA still counts as unconstrained
+# without a clocked arrival. The copy adds a zero input delay on the
+# synchronizer's clock, without a reference pin, so the bound stays the
+# requirement. The flow's own constraints are left as signed off.
+set reset_note ""
+foreach {port clock} $views_reset_clocks {
+  if {[llength [get_clocks -quiet $clock]] > 0} {
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+    append reset_note ", $port on $clock"
+  }
+}
+if {$reset_note ne ""} {
+  set reset_note ", zero input delay added$reset_note"
+}
+
+# SHIFT ENABLE OFF THE CLOCK GATES
+# OpenSTA passes no rising edge through a kit clock gate whose test enable is
+# held at 1, so a top that reads the mode as written leaves every register
+# behind the gates untimed. Where scan_en is held at 1, the hand-off copy
+# holds the ends of its buffer tree instead, all but the gates' own enables.
+# A free enable passes every clock edge, as the held one does in silicon.
+set scan_enable [get_ports $scan_enable_port]
+set enable_note ""
+if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $scan_enable]] eq "1"} {
+  set ones {}
+  set zeros {}
+  set gates {}
+  set waiting [list [get_nets $scan_enable_port] 1]
+  while {[llength $waiting] > 0} {
+    set waiting [lassign $waiting net value]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [[$load instance] liberty_cell]
+      if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        set output [get_pins -of_objects [$load instance] -filter "direction == output"]
+        lappend waiting [get_nets -of_objects $output] [expr {[$cell is_inverter] ? !$value : $value}]
+      } elseif {[string match $gate_master_pattern [get_property [$load instance] ref_name]]} {
+        lappend gates $load
+      } elseif {$value} {
+        lappend ones $load
+      } else {
+        lappend zeros $load
+      }
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "$scan_enable_port is held at 1 but reaches no clock gate"
+  }
+  unset_case_analysis $scan_enable
+  foreach {value pins} [list 1 $ones 0 $zeros] {
+    if {[llength $pins] > 0} {
+      set_case_analysis $value $pins
+    }
+  }
+  set enable_note ", $scan_enable_port held at [expr {[llength $ones] + [llength $zeros]}] pins and free at\
+    [llength $gates] clock gate enables"
+}
+
 set handoff_sdc $results/${design_name}_$mode.sdc
 write_sdc -digits 3 $handoff_sdc
 
@@ -171,6 +231,19 @@ set file [open $handoff_sdc]
 set text [read $file]
 close $file
 set renamed [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text]
+
+# Reason for the moved enable, ahead of the first case analysis
+if {$enable_note ne ""} {
+  set reason "# $scan_enable_port is 1 in this mode. It is held on the pins that its buffer tree reaches,\n"
+  append reason "# but left free at the clock gates' test enables, because OpenSTA passes no\n"
+  append reason "# rising edge through a kit clock gate whose SE is held at 1. A free SE passes\n"
+  append reason "# every edge, as SE = 1 does.\n"
+  set first [string first "\nset_case_analysis " $text]
+  if {$first < 0} {
+    error "$handoff_sdc holds no case analysis to put the reason beside"
+  }
+  set text [string replace $text $first $first "\n$reason"]
+}
 set file [open $handoff_sdc w]
 puts -nonewline $file $text
 close $file
@@ -180,4 +253,4 @@ set outside [regexp -all -line -inline {^\s*(source|read_\w+)\M.*$} $text]
 if {[llength $outside] > 0} {
   error "$handoff_sdc reads other files: [lindex $outside 0]"
 }
-puts "VIEW $mode written, library name taken off $renamed set_driving_cell lines, no file sourced"
+puts "VIEW $mode written, library name taken off $renamed set_driving_cell lines, no file sourced$enable_note$reset_note"

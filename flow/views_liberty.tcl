@@ -39,6 +39,8 @@ read_spef -corner $corner $results/${design_name}_$corner.spef
 # CONSTRAINTS OF THE MAIN MODE
 # The model counts the driving cell of the clock port into every arc (about
 # 25 ps), so it is timed from a copy of the mode's SDC without set_driving_cell.
+# The data ports lose theirs too, because the model's arcs take the input slew
+# as an index and the top times its own drivers.
 lassign $mode_sdc mode sdc
 set source [open $sdc]
 set lines [split [read $source] "\n"]
@@ -63,6 +65,17 @@ puts "VIEW $corner timed from $sdc less $dropped set_driving_cell lines"
 set ::clock_tree_built 1
 source $model_sdc
 set_propagated_clock [all_clocks]
+
+# A driving cell set where the copy cannot see it, such as in a file that the
+# SDC sources, still reaches the model, so the constraints as read must hold none
+set read_back $results/run/${mode}_model_${corner}_read.sdc
+write_sdc -digits 3 $read_back
+set file [open $read_back]
+set driven [regexp -all -line -inline {^set_driving_cell .*$} [read $file]]
+close $file
+if {[llength $driven] > 0} {
+  error "$sdc: [llength $driven] ports keep a driving cell in the model's constraints, first: [lindex $driven 0]"
+}
 
 # TIMING MODEL
 write_timing_model -corner $corner -library_name ${design_name}_$corner -cell_name $design_name \

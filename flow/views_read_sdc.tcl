@@ -74,13 +74,24 @@ foreach line [split $report "\n"] {
     puts $line
   }
 }
-set counts {}
-foreach {key pattern} {
-  unconstrained {There are (\d+) unconstrained endpoints}
-  no_input_delay {There are (\d+) input ports missing set_input_delay}
-  no_clock {There are (\d+) unclocked register/latch pins}
-} {
-  dict set counts $key [expr {[regexp $pattern $report -> count] ? $count : 0}]
+# The timer writes "There is 1 ..." for a single pin, so both forms are read,
+# and a warning that neither pattern reads stops the check
+set counts {unconstrained 0 no_input_delay 0 no_clock 0}
+foreach line [regexp -all -inline -line {^Warning: There .*$} $report] {
+  set known 0
+  foreach {key pattern} {
+    unconstrained {There (?:is|are) (\d+) unconstrained endpoints?\.}
+    no_input_delay {There (?:is|are) (\d+) input ports? missing set_input_delay\.}
+    no_clock {There (?:is|are) (\d+) unclocked register/latch pins?\.}
+  } {
+    if {[regexp $pattern $line -> count]} {
+      dict set counts $key $count
+      set known 1
+    }
+  }
+  if {!$known} {
+    error "check_setup line not read: $line"
+  }
 }
 
 puts [format "READ %s netlist %d instances, %d without a timing model (%s), SPEF at %s" $read [llength $instances] \
