@@ -222,3 +222,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 117,783 synthesized, 134,672 placed, 68.4%
      - signoff_record.rst
+   * - hand-off views and their read-back, layout of e82a373, 2026-12-24
+     - views written and read, no unconstrained endpoint, six bad inputs caught
+     - +40.0 (timer)
+     - 0
+     - +4.9 (timer, shift FF)
+     -
+     -
+     - 264,380 instances in the netlist view
+     - views.rst
