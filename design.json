@@ -46,7 +46,7 @@
       "+test=workload",
       "+test=workload_sweep",
       "+test=latency",
-      "+test=misses",
+      "+test=misses,lru_sweep",
       "+test=ordering",
       "+test=fills,counterexamples",
       "+test=migration",

@@ -233,7 +233,8 @@ outstanding waits for it, and every install overwrites a way that already
 holds the same tag. Unmapped entries are never installed. After every core
 reset, and after every write of TABLE_BASE or TABLE_GROUP, the lookup sweeps
 the 256 rows of all eight macros to invalid before the next lookup, with
-req_ready low.
+req_ready low. The sweep also clears the LRU bit of every set, so the first
+install into a set after a sweep writes way 0.
 
 Unmapped pages
 --------------

@@ -231,3 +231,21 @@ command's record check compares later runs with it.
      -
      - 264,380 instances in the netlist view
      - views.rst
+   * - CI rehearsal, clean checkout of 7471dd0, empty HOME, 41 min
+     - GDS and CI sign-off subset; 15 passed, 0 failed, mutants 25 of 30 (open)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 134,672
+     - this table
+   * - LRU run added, ``--only lock,design,bench,coverage,mutants``, 2026-12-24
+     - mutants 26 of 30, 18 of 20 in control (bar met); bench, coverage pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

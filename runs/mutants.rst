@@ -30,12 +30,24 @@ Attempts
    ``repeat_deep`` (the repeat workload at a 400-cycle round trip, every
    slot in use, reads answered in order and memory correct at the end).
 
+4. The specification now states that the sweep clears the LRU bit of every
+   set, so the first install into a set after a sweep writes way 0 (plan,
+   section Remap cache). The checker records the way of each write into the
+   remap macros, and the run ``lru_sweep`` (merged with ``misses``) leaves all
+   1,024 sets pointing at way 1, resets the core and checks that the first
+   install into every set goes to way 0. Sign-off's mutant 0 drops the clear
+   of one set only (bank 1, set 141, in the flattened netlist), so a test of
+   one set did not see it; the test of every set does.
+
 Each new check was seen to fail on the mutant it targets, by repeating that
 mutant's run (``mutants/runs/NUMBER.log.cmd``): "control gate passed 2478
 edges during datapath traffic with no ring command" (16), "8342 buffer lane
 reads, expected 5369 to 6132" (21), "engine did not drain: 0 queued, 44
 reads waiting" (94). A build without the lane bind and with a misspelt gate
-name failed with "found 3 clock gate cells and 0 lane macros".
+name failed with "found 3 clock gate cells and 0 lane macros". The LRU run
+was repeated with the clear of bank 1, set 141 taken out by hand: "1 sets
+took their first install after a core reset in way 1 or none, first bank 1
+set 141", from zero, all-ones and random starts.
 
 Result
 ------
@@ -48,11 +60,15 @@ Bench                      all modules     control logic
 =========================  ==============  ==============
 before the extra bench     23 of 30        17 of 20
 with the extra bench       25 of 30        18 of 20
+and the LRU run            26 of 30        18 of 20
 main bench alone           23 of 30        18 of 20
 bar                        26 of 30        14 of 20
 =========================  ==============  ==============
 
-The extra bench does not count at a release.
+The last row but two is ``signoff run ... --only
+lock,design,bench,coverage,mutants`` on commit 7471dd0 with the LRU run
+(2026-12-24, 360 s). The extra bench does not count at a release, where the
+main bench alone gives 23 of 30 and would miss the bar.
 
 Survivors
 ---------
@@ -60,10 +76,6 @@ Survivors
 =====  ==================  ===============================================
 No.    Module              Why no test sees it
 =====  ==================  ===============================================
-0      vet_remap_cache     The LRU bit of one set is not cleared by the
-                           sweep. A stale bit only moves the first install
-                           into the other way. The specification does not
-                           say that the sweep clears the LRU bits.
 1      vet_lookup          lru_deferred loses its reset. It is cleared at
                            the start of the sweep before any use.
 13     vet_response_queue  The FIFO count loses its reset. The 16-entry
@@ -84,7 +96,7 @@ No.    Module              Why no test sees it
                            stated rate.
 =====  ==================  ===============================================
 
-Mutant 26 (a write-back address bit) was proved to change no output.
-The specification could state the LRU clear of the sweep and the wake on a
-ring reset, and tests could then follow. For 0 such a test must touch all
-1,024 sets through the ports.
+Mutant 0 (the LRU bit of one set not cleared by the sweep) is caught by
+the LRU run of the extra bench. Mutant 26 (a write-back address bit) was
+proved to change no output. The specification could state a wake of the
+datapath regions on a ring reset, and a test could then follow for 17.

@@ -104,7 +104,7 @@ plusargs = [
   "+test=workload",
   "+test=workload_sweep",
   "+test=latency",
-  "+test=misses",
+  "+test=misses,lru_sweep",
   "+test=ordering",
   "+test=fills,counterexamples",
   "+test=migration",

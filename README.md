@@ -6,7 +6,7 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 ![Routed layout: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is not signed off.** The last whole run, `make signoff` on a clean checkout of commit e82a373 (`runs/signoff_record.rst`), ended SIGNOFF FAIL with 26 checks passed, crossings failed and mutants open. The crossings miss was an entry that named the last flop of the ring-domain scan chain, which moved with the placement; the entry now names the unit (commit 7471dd0) and `signoff run ... --only crossings` passes on that layout, but no whole run has been made since, so `make signoff` has not yet given a verdict on the present commit. The mutant check catches 25 of 30 over all modules against a bar of 26 (18 of 20 in control logic), counting an extra bench whose checker binds to the clock gate cells and lane macros; the remaining survivors and the three attempts stand in `signoff/pending` and `runs/mutants.rst`. The own checks of that run all passed. A core reset during a migration can leave a page's check words undefined, which the interface document states and `doc/design_review.rst` lists as open (S7). Release 1.0 has not been made. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**vet_engine is not signed off.** The last whole run, `make signoff` on a clean checkout of commit e82a373 (`runs/signoff_record.rst`), ended SIGNOFF FAIL with 26 checks passed, crossings failed and mutants open. The crossings miss was an entry that named the last flop of the ring-domain scan chain, which moved with the placement; the entry now names the unit (commit 7471dd0) and `signoff run ... --only crossings` passes on that layout, but no whole run has been made since, so `make signoff` has not yet given a verdict on the present commit. The mutant check caught 25 of 30 over all modules in that run, against a bar of 26. A later test of the LRU clear after a core reset, in an extra bench whose checker binds to the clock gate cells and the SRAM macros, brings it to 26 of 30 (18 of 20 in control logic) in `signoff run --only lock,design,bench,coverage,mutants`, so `signoff/pending` is now empty; the main bench alone catches 23, and only it counts at a release (`runs/mutants.rst`). The own checks of that run all passed. A core reset during a migration can leave a page's check words undefined, which the interface document states and `doc/design_review.rst` lists as open (S7). Release 1.0 has not been made. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures below come from the whole `make signoff` run on a clean checkout of comm
 | router DRC, overflow | none | 0 markers, no overflow | `make final`, sign-off routing |
 | equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
 | coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30 (open, `signoff/pending`), 18 of 20 | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30 and 18 of 20 in the whole run; 26 of 30 and 18 of 20 with the LRU run (`--only ... mutants`, 2026-12-24) | sign-off |
 | clock-domain crossings (sign-off) | every crossing listed with its scheme | failed on a stale entry in the whole run; passes with the entry of commit 7471dd0 (`--only crossings`) | sign-off |
 
 ## Use
