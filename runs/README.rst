@@ -249,3 +249,12 @@ command's record check compares later runs with it.
      -
      -
      - mutants.rst
+   * - CI rehearsal, clean checkout of 1b07af6, empty HOME, 36 min
+     - GDS and CI sign-off subset; 15 passed, 0 failed, nothing open (mutants pass)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 134,672
+     - this table
