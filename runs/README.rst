@@ -258,3 +258,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 134,672
      - this table
+   * - whole ``make signoff --record``, clean checkout of 30ea188, 2026-12-24
+     - GDS, every sign-off check, own checks; SIGNOFF PASS, 28 passed, own checks 11 passed
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, 134,672 placed, 68.4%
+     - signoff_record.rst

@@ -1,6 +1,43 @@
 Whole sign-off runs
 ===================
 
+Run that signs the block off
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record PNR_THREADS=8`` ran on a clean clone of
+commit 30ea188 with an empty build folder, from 22:59 UTC on 2026-12-24 to
+00:44 UTC on 2026-12-25: synthesis and the whole layout flow to GDS (8
+threads, 13 minutes), then ``signoff run signoff/vet_engine.toml -j 6
+--record`` (92 minutes) and the own checks. Its design inputs are those of
+commit e82a373 apart from the crossing entry of commit 7471dd0, and every
+figure that it wrote to ``runs/signoff.csv`` equals the one of the run on
+e82a373 below, so the file did not change.
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 168 s
+   PASS  mutants      2 of 2 items passed, 3005 s
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   PASS  clocks       13 of 13 items passed, 5537 s
+   SIGNOFF PASS vet_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ...
+   11 passed, 0 failed
+
+The own checks (reset-x and its cases, equiv, scan-shift and its cases,
+check_floorplan, check_clock, check-gating, check-vt, check-cases) all
+passed. The mutant check caught 26 of 30 over all modules and 18 of 20 in
+control logic with the extra bench counted; the main bench alone catches 23
+of 30, which is what a release counts (``runs/mutants.rst``). The not
+applicable checks have nothing to judge here: no frozen design or rebuilt
+view is configured, the kit has no antenna rules, the design has one level,
+no fault case is listed, and a run with ``--record`` writes the record
+instead of comparing with it.
+
+The own clock check gave the same arrivals as on e82a373: insertion 372.8
+ps at SS and 248.9 ps at FF, skew 52.9 and 36.5 ps, every region within 25
+ps of the trunk plan (worst the buffer mean at SS, 362.2 ps against 343.5
+ps).
+
 Run on the layout with chained slots
 ------------------------------------
 

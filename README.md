@@ -6,11 +6,11 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 ![Routed layout: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is not signed off.** The last whole run, `make signoff` on a clean checkout of commit e82a373 (`runs/signoff_record.rst`), ended SIGNOFF FAIL with 26 checks passed, crossings failed and mutants open. The crossings miss was an entry that named the last flop of the ring-domain scan chain, which moved with the placement; the entry now names the unit (commit 7471dd0) and `signoff run ... --only crossings` passes on that layout, but no whole run has been made since, so `make signoff` has not yet given a verdict on the present commit. The mutant check caught 25 of 30 over all modules in that run, against a bar of 26. A later test of the LRU clear after a core reset, in an extra bench whose checker binds to the clock gate cells and the SRAM macros, brings it to 26 of 30 (18 of 20 in control logic) in `signoff run --only lock,design,bench,coverage,mutants`, so `signoff/pending` is now empty; the main bench alone catches 23, and only it counts at a release (`runs/mutants.rst`). The own checks of that run all passed. A core reset during a migration can leave a page's check words undefined, which the interface document states and `doc/design_review.rst` lists as open (S7). Release 1.0 has not been made. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). `signoff/pending` is empty. The mutant bar is met with the extra bench counted (26 of 30, 18 of 20 in control logic); the main bench alone catches 23 of 30, and only it counts at a release, so a release run misses that bar (`runs/mutants.rst`). A core reset during a migration can leave a page's check words undefined, which the interface document states and `doc/design_review.rst` lists as open (S7). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures below come from the whole `make signoff` run on a clean checkout of commit e82a373 (2026-12-24, 18:55 to 20:32 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. Commit 7471dd0 changes only a crossing entry, so its layout is the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
+Figures below come from the whole `make signoff` run on a clean checkout of commit 30ea188 (2026-12-24, 22:59 to 00:44 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. The earlier whole run on commit e82a373 built the same layout and gave every figure the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -32,8 +32,8 @@ Figures below come from the whole `make signoff` run on a clean checkout of comm
 | router DRC, overflow | none | 0 markers, no overflow | `make final`, sign-off routing |
 | equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
 | coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30 and 18 of 20 in the whole run; 26 of 30 and 18 of 20 with the LRU run (`--only ... mutants`, 2026-12-24) | sign-off |
-| clock-domain crossings (sign-off) | every crossing listed with its scheme | failed on a stale entry in the whole run; passes with the entry of commit 7471dd0 (`--only crossings`) | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 with the extra bench; the main bench alone 23 of 30 and 18 of 20, which is what a release counts | sign-off |
+| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, each of the 2,127 crossings counted taken by an entry | sign-off |
 
 ## Use
 
