@@ -231,9 +231,11 @@ Murphi models cover only what ``doc/spec.rst`` says they keep.
      - Bench runs ``+test=repeat`` (998 per kcycle, goal 990) and
        ``+test=chains`` (failing case, full tracker, core reset in mid-chain,
        migration copy with a chain open). pipeline.m with three slots and the
-       chain mutants. No bench run holds one port's write credits back while
-       the others work, and pipeline.m has one port without credits, so the
-       coupling of the ports is not tested.
+       chain mutants. ``+test=backpressure,write_credits`` holds one port's
+       write-beat credits back under traffic to all four groups, checks that
+       no write command leaves any port meanwhile and that every word reaches
+       memory once the credits return. pipeline.m has one port, so the model
+       does not cover the coupling of the ports.
    * - S7
      - A core reset while a migration's last copy write waits in the new
        group's channel, after its table write was carried out on another
@@ -245,5 +247,13 @@ Murphi models cover only what ``doc/spec.rst`` says they keep.
        words undefined until software writes the entry and the page again.
        A fix would hold the table write until the new group's port has every
        credit back, and would still lose the writes of slots that were
-       retargeted to the new page. Not made in this change.
-     - None. No bench run resets the core during a migration.
+       retargeted to the new page. Not made in this change. The bench run
+       showed that the same holds after the migration has been counted in
+       MIGRATIONS_DONE, which the interface document now states too.
+     - ``+test=core_reset,ring_reset,migration_reset``: a core reset early
+       in a copy with a second command queued and a third cut on the ring,
+       and one after the table write with copy writes still in the new
+       group's channel. Lock table, STATUS and MIGRATIONS_DONE clear, no
+       command of the abandoned migration after the reset, other pages
+       correct, the page correct once software rewrites it. The undefined
+       page itself is not scored.

@@ -225,8 +225,10 @@ Rules for each port:
   channel returns it when the command leaves that queue, not when the access
   completes, to avoid limiting the engine to 16 accesses per round trip.
 * Write-backs leave the tracker one at a time over all four ports. A port
-  without write-beat or command credits therefore delays the write-backs of
-  every port, and through them chained slots, frees and finally req_ready.
+  without write-beat or command credits therefore holds back the write-backs
+  of every port until its credits return, and through them chained slots,
+  frees and finally req_ready. No write command leaves a port without the
+  two write-beat credits of its line.
   The channel must return every credit within a bounded time, and never wait
   for anything that the engine does on another port.
 
@@ -548,6 +550,12 @@ Core reset alone
   scheduler, in any combination, so the page's check words are undefined
   until software writes the table entry and the page again. The engine does
   not guard against this.
+* The same holds for a migration that has already ended. A migration counts
+  in MIGRATIONS_DONE and frees its lock entry once its port has taken the
+  last write, so its copy writes can still wait in the new group's scheduler
+  and be lost with it. After a core reset, software must treat every page
+  whose migration ended before the channels were known to be drained as
+  undefined.
 
 Ring reset alone
 ----------------

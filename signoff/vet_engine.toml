@@ -108,8 +108,8 @@ plusargs = [
   "+test=ordering",
   "+test=fills,counterexamples",
   "+test=migration",
-  "+test=backpressure",
-  "+test=core_reset,ring_reset",
+  "+test=backpressure,write_credits",
+  "+test=core_reset,ring_reset,migration_reset",
   "+test=resets",
   "+test=repeat,chains",
   "+test=idle_gates,repeat_deep"
