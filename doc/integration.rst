@@ -33,7 +33,7 @@ clk_scan   south edge                  10 ns, used only with scan_mode = 1.
 
 On the current layout the latest clk_core sink is at 372.8 ps at SS and
 248.9 ps at FF, with 52.9 ps and 36.5 ps of skew (``make check_clock`` on the
-layout of commit e82a373). The parent balances its spine against these
+layout of release 1.0, commit 30ea188). The parent balances its spine against these
 figures, and the trunk plan (vet_engine: clock trunk plan) gives each
 region's gate and mean sink arrival. In shift mode clk_scan reaches the
 latest sink at 394.2 ps at SS and 259.9 ps at FF, with 52.9 ps and 51.5 ps of
@@ -135,7 +135,7 @@ scan_out   16 chain outputs. Each SDFHx flop has only QN, so the data invert
 =========  ======================================================================
 
 The chains are balanced and ordered by placement within each region. In the
-layout of commit e82a373 they hold:
+layout of release 1.0 they hold:
 
 =================================  ==========  ============================
 Chains                             Clock       Flops each
@@ -197,7 +197,7 @@ Bump size      16 um pads. Every M9 strap of the bump's own rail under the
                pad is fed.
 =============  ==============================================================
 
-With these arrays the whole sign-off run on the layout of commit e82a373
+With these arrays the whole sign-off run of release 1.0 (commit 30ea188)
 measured 1.89% on VDD and 2.12% on VSS (``runs/signoff_record.rst``), with
 every macro supply bar joined to M5 straps over its length
 (``runs/power_grid_trial.rst``). At the earlier 40 um pitch (VDD at half a
@@ -280,8 +280,8 @@ unconstrained endpoint. ``make views-read-cases`` shows each read failing on
 a bad input, among them the functional SDC without the core reset's input
 delay and the shift SDC with scan_en held at the port.
 
-All reads pass on the views written on 2026-12-24 from a copy of the layout
-of commit e82a373, the layout of the last whole sign-off run. The LEF read gives 223.560 x 186.840 um, 2,542 signal pins
+All reads pass on the views of release 1.0, written on 2026-12-25 by
+``make views`` in the build of its ``make signoff`` run. The LEF read gives 223.560 x 186.840 um, 2,542 signal pins
 (west 201, east 2,284, south 57), supply on M8 and M9 and obstructions on M1
 to M7, and every Liberty file matches its pins. The GDS reads as top cell
 vet_engine of the same size, with the 16 macros as empty black boxes. The

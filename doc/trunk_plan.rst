@@ -185,8 +185,9 @@ above.
 Measured arrivals
 -----------------
 
-``make check_clock`` on the layout of the whole sign-off run (commit e82a373,
-``make signoff`` of 2026-12-24), routed and extracted, in the functional mode.
+``make check_clock`` on the layout of release 1.0 (commit 30ea188, in its
+``make signoff`` run of 2026-12-24; the earlier run on e82a373 gave the same
+arrivals), routed and extracted, in the functional mode.
 Times are in ps, with the difference from the plan in parentheses.
 
 ========  ==============  ==============  ==============  ==============
@@ -225,7 +226,7 @@ Known weaknesses
 
 - In shift mode the clk_scan port buffer adds about 22 ps ahead of the mux, so
   the latest sink is about 22 ps later than in the functional mode (394.2 ps
-  at SS, 259.9 ps at FF, skew 52.9 and 51.5 ps, layout of commit e82a373).
+  at SS, 259.9 ps at FF, skew 52.9 and 51.5 ps, layout of release 1.0).
   This is reported, not bounded. Sign-off asks for a buffer at every port
   that switches, and clk_scan is a plain input in the functional mode.
 

@@ -267,3 +267,30 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 117,783 synthesized, 134,672 placed, 68.4%
      - signoff_record.rst
+   * - release 1.0: ``make signoff SIGNOFF_ARGS=--release`` on the build of 30ea188, 2026-12-25
+     - every sign-off check at the release bars; SIGNOFF FAIL, 28 passed, mutants 23 of 30 by the main bench; own checks pass
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, 134,672 placed, 68.4%
+     - release_1.0.rst
+   * - release 1.0 views: ``make views views-read`` on the build of 30ea188, 2026-12-25
+     - every view written and read, no unconstrained endpoint
+     - +40.0 (timer)
+     - 0
+     - +4.9 (timer, shift FF)
+     -
+     -
+     - 264,380 instances in the netlist view
+     - release_1.0.rst
+   * - tests migration_reset and write_credits, ``--only lock,design,bench,coverage,mutants`` on cb4a0a4
+     - bench 17 of 17, coverage 98.6% and 98.0%, mutants 26 of 30 and 18 of 20 (main bench 23 of 30)
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table

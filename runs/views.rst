@@ -4,8 +4,9 @@ Hand-off views
 
 ``make views views-read views-read-cases`` ran on 2026-12-24 (4 threads) on a
 copy of the layout of the whole sign-off run (commit e82a373, whose layout
-commit 7471dd0 keeps), with the view scripts of commit 03ef082. It is not a
-release: release 1.0 has not been made.
+commit 7471dd0 keeps), with the view scripts of commit 03ef082. The views of release 1.0 (commit 30ea188), written in
+the build of its ``make signoff`` run, have the same sizes and read back
+with the same figures (``runs/release_1.0.rst``).
 
 =========================  ===============  ==========================================
 File                       Size (bytes)     Read back

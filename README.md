@@ -6,11 +6,11 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 ![Routed layout: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). `signoff/pending` is empty. The mutant bar is met with the extra bench counted (26 of 30, 18 of 20 in control logic); the main bench alone catches 23 of 30, and only it counts at a release, so a release run misses that bar (`runs/mutants.rst`). A core reset during a migration can leave a page's check words undefined, which the interface document states and `doc/design_review.rst` lists as open (S7). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). `signoff/pending` is empty. That commit is release 1.0 (`runs/release_1.0.rst`), with its hand-off views written and read back by `make views views-read`. Its release run, `make signoff SIGNOFF_ARGS=--release` on the same build, ended SIGNOFF FAIL on the mutant check alone: at a release only the main bench counts, and it catches 23 of 30 (bar 26), while the extra bench, whose checker binds to the clock gate cells and the SRAM macros, brings the ordinary run to 26 of 30 and 18 of 20 in control logic (`runs/mutants.rst`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures below come from the whole `make signoff` run on a clean checkout of commit 30ea188 (2026-12-24, 22:59 to 00:44 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. The earlier whole run on commit e82a373 built the same layout and gave every figure the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
+Figures below come from the whole `make signoff` run on a clean checkout of commit 30ea188, release 1.0 (2026-12-24, 22:59 to 00:44 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. The earlier whole run on commit e82a373 built the same layout and gave every figure the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
