@@ -286,7 +286,7 @@ command's record check compares later runs with it.
      - 264,380 instances in the netlist view
      - release_1.0.rst
    * - tests migration_reset and write_credits, ``--only lock,design,bench,coverage,mutants`` on cb4a0a4
-     - bench 17 of 17, coverage 98.6% and 98.0%, mutants 26 of 30 and 18 of 20 (main bench 23 of 30)
+     - bench 17 of 17, coverage 98.6% and 98.0%, mutants 26 of 30 and 18 of 20 (main bench 23 of 30); ``--only gatesim`` on the release build 24 of 24
      -
      -
      -

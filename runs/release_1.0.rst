@@ -144,3 +144,6 @@ Not checked
 - A core reset during a migration (design review row S7) has a stated outcome
   but no bench run in the release commit. The run came in commit cb4a0a4,
   after the release, with a test of one port held without write credits.
+  ``signoff run ... --only gatesim`` of that commit on the release build
+  passed (24 of 24 items: every run on the synthesized and the final netlist,
+  from random starts and from all ones).
