@@ -228,7 +228,10 @@ Rules for each port:
   without write-beat or command credits therefore holds back the write-backs
   of every port until its credits return, and through them chained slots,
   frees and finally req_ready. No write command leaves a port without the
-  two write-beat credits of its line.
+  two write-beat credits of its line. A port keeps its commands in order, so
+  a write waiting there for credits also holds back every later command of
+  that port: the group's fetches and, on the table group, every remap miss.
+  Fetches on the other ports go on while free slots remain.
   The channel must return every credit within a bounded time, and never wait
   for anything that the engine does on another port.
 

@@ -294,3 +294,12 @@ command's record check compares later runs with it.
      -
      -
      - this table
+   * - CI rehearsal, clean checkout of cb4a0a4, empty HOME, 37 min
+     - GDS and CI sign-off subset; 15 passed, 0 failed, nothing open
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 134,672
+     - this table
