@@ -651,10 +651,18 @@ Core reset          Every edge while the synchronized reset is high, and 16
 A gate passes only rising edges of clk_core, so every region works on the
 same edge. With IDLE_CYCLES at 0 a region is on only in the cycle after its
 last busy edge, and a sleeping region is on again at the second edge after
-its wake term rises (the enable flop, then the gate). The testbench checks
-these rules on the gate wrappers, and counts the buffer lanes' reads against
-responses, write-backs and hand-overs, in a build of its own
-(``make sim-gates``), because sign-off's bench sees the ports only.
+its wake term rises (the enable flop, then the gate).
+
+The testbench checks these rules at the four gate cells, which keep their
+instance names in the RTL and in both netlists. In every run it checks that a
+gate passes only rising edges, that every gate passes each edge while the
+synchronized reset is high and 16 more, and that the lookup gate passes the
+second edge after req_valid is sampled high. The busy terms are not seen at
+the ports, so the closing rule is checked where the engine is known to have no
+work: the control gate passes no edge during datapath traffic without a ring
+command, and no gate passes an edge in 200 cycles of a drained engine. A build
+of its own (``make sim-gates``) also checks every row of the table against the
+region terms of the RTL, which no netlist keeps by name.
 
 
 Migration

@@ -91,26 +91,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-
-# EXTRA BENCH
-# The bench of make sim-gates, with the gate and lane-read checker bound in.
-# Sign-off flattens the design for its mutants, so the checker binds to the
-# gate cells and lane macros, which keep their module names there.
-[[extra_bench]]
-top = "vet_tb"
-files = ["tb/vet_tb_pkg.sv", "tb/vet_tb_channel.sv", "tb/vet_tb_ring.sv", "tb/vet_tb.sv", "tb/vet_tb_gates.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=workload",
-  "+test=workload_sweep",
-  "+test=latency",
-  "+test=misses,lru_sweep",
-  "+test=ordering",
-  "+test=fills,counterexamples",
-  "+test=migration",
-  "+test=backpressure,write_credits",
-  "+test=core_reset,ring_reset,migration_reset",
-  "+test=resets",
-  "+test=repeat,chains",
-  "+test=idle_gates,repeat_deep"
-]
