@@ -56,15 +56,16 @@ sim: $(SIM_DIR)/obj/Vvet_tb
 	@test -s $(SIM_DIR)/runs.txt || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
 	$(call run_bench,$(SIM_DIR)/runs.txt,$(SIM_DIR)/obj/Vvet_tb)
 
-# The same runs with a checker of each regional gate against its region's
-# busy, wake and idle terms, which only the RTL keeps by name
+# The same runs with the checkers at the gate cells and macros (the extra bench
+# of sign-off) and a checker of each regional gate against its region's busy,
+# wake and idle terms, which only the RTL keeps by name
 SIM_GATES_DIR := $(BUILD_DIR)/sim_gates
 
 $(SIM_GATES_DIR)/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) | $(DESIGN_JSON)
 	@mkdir -p $(SIM_GATES_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module vet_tb -Mdir $(SIM_GATES_DIR)/obj \
 	  $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) \
-	  $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"]))) tb/vet_tb_gate_terms.sv
+	  $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"]))) tb/vet_tb_gates.sv tb/vet_tb_gate_terms.sv
 
 .PHONY: sim-gates
 sim-gates: $(SIM_GATES_DIR)/obj/Vvet_tb

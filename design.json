@@ -37,7 +37,7 @@
   ],
   "bench": {
     "top": "vet_tb",
-    "files": ["tb/vet_tb_pkg.sv", "tb/vet_tb_channel.sv", "tb/vet_tb_ring.sv", "tb/vet_tb.sv", "tb/vet_tb_gates.sv"],
+    "files": ["tb/vet_tb_pkg.sv", "tb/vet_tb_channel.sv", "tb/vet_tb_ring.sv", "tb/vet_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -653,16 +653,18 @@ same edge. With IDLE_CYCLES at 0 a region is on only in the cycle after its
 last busy edge, and a sleeping region is on again at the second edge after
 its wake term rises (the enable flop, then the gate).
 
-The testbench checks these rules at the four gate cells, which keep their
-instance names in the RTL and in both netlists. In every run it checks that a
+A second testbench build checks these rules at the four gate cells, whose
+instance names the RTL and the netlists keep. In every run it checks that a
 gate passes only rising edges, that every gate passes each edge while the
 synchronized reset is high and 16 more, and that the lookup gate passes the
 second edge after req_valid is sampled high. The busy terms are not seen at
 the ports, so the closing rule is checked where the engine is known to have no
 work: the control gate passes no edge during datapath traffic without a ring
-command, and no gate passes an edge in 200 cycles of a drained engine. A build
-of its own (``make sim-gates``) also checks every row of the table against the
-region terms of the RTL, which no netlist keeps by name.
+command, and no gate passes an edge in 200 cycles of a drained engine. The
+same build counts the buffer lane reads and records the way of every remap
+install. ``make sim-gates`` runs it, together with a check of every row of the
+table against the region terms of the RTL. Sign-off's own bench sees the
+ports only, so these checks count there only as its extra bench.
 
 
 Migration

@@ -216,8 +216,9 @@ group (words 0 to 3 or 4 to 7) that is free in that cycle. Read data is
 credit-based, so four ports returning beats in the same cycle lose nothing. A
 read and a write of one buffer address in the same cycle return the old word.
 Each lane's read port serves responses, write-back reads and hand-overs, and
-is enabled only for them. The testbench counts the reads at the lane macros
-against those three in every run that has no core reset.
+is enabled only for them. The second testbench build (``make sim-gates``)
+counts the reads at the lane macros against those three in every run that has
+no core reset.
 
 Remap cache
 -----------

@@ -91,3 +91,27 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# EXTRA BENCH
+# The main bench with the checkers of the regional gates, the buffer lane reads
+# and the remap installs bound in. Sign-off's bench may not reach inside the
+# design, so they stay here. Sign-off flattens the design for its mutants, so
+# the checkers bind to the gate cells and the macros, which keep their names.
+[[extra_bench]]
+top = "vet_tb"
+files = ["tb/vet_tb_pkg.sv", "tb/vet_tb_channel.sv", "tb/vet_tb_ring.sv", "tb/vet_tb.sv", "tb/vet_tb_gates.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=workload_sweep",
+  "+test=latency",
+  "+test=misses,lru_sweep",
+  "+test=ordering",
+  "+test=fills,counterexamples",
+  "+test=migration",
+  "+test=backpressure,write_credits",
+  "+test=core_reset,ring_reset,migration_reset",
+  "+test=resets",
+  "+test=repeat,chains",
+  "+test=idle_gates,repeat_deep"
+]
