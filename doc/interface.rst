@@ -633,8 +633,10 @@ Each of the four regions (lookup, tracker, buffer, control) has one clock
 gate, and its enable is one flop on the ungated clock. The flop takes the OR
 of the synchronized core reset, the region's busy term and its wake term. The
 three datapath regions share one busy term, which includes the control
-region's busy. The lookup wakes on req_valid through its ungated flop, and
-the control region on the synchronized ring command toggle.
+region's busy. The control region wakes while a ring command waits for the
+core (the synchronized command toggle has flipped) and while the ring reset,
+synchronized into clk_core, is high. The three datapath regions share one
+wake term: req_valid through its ungated flop, or the control region's wake.
 
 ==================  ========================================================
 Case                Edges the gate passes
@@ -656,11 +658,12 @@ its wake term rises (the enable flop, then the gate).
 A second testbench build checks these rules at the four gate cells, whose
 instance names the RTL and the netlists keep. In every run it checks that a
 gate passes only rising edges, that every gate passes each edge while the
-synchronized reset is high and 16 more, and that the lookup gate passes the
-second edge after req_valid is sampled high. The busy terms are not seen at
+synchronized reset is high and 16 more, and that the three datapath gates
+pass the second edge after req_valid is sampled high. The busy terms are not seen at
 the ports, so the closing rule is checked where the engine is known to have no
 work: the control gate passes no edge during datapath traffic without a ring
-command, and no gate passes an edge in 200 cycles of a drained engine. The
+command, no gate passes an edge in 200 cycles of a drained engine, and a ring
+reset alone on a drained engine opens every gate. The
 same build counts the buffer lane reads and records the way of every remap
 install. ``make sim-gates`` runs it, together with a check of every row of the
 table against the region terms of the RTL. Sign-off's own bench sees the
