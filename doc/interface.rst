@@ -231,7 +231,12 @@ Rules for each port:
   two write-beat credits of its line. A port keeps its commands in order, so
   a write waiting there for credits also holds back every later command of
   that port: the group's fetches and, on the table group, every remap miss.
-  Fetches on the other ports go on while free slots remain.
+  Fetches on the other ports go on while free slots remain. A read to
+  another group that hits in the remap cache and finds a free slot is
+  therefore at its port within the 9 cycles of a remap hit
+  (`Throughput and latency`_), and its response is no later than on an
+  engine with every credit free, apart from the variation of the channel's
+  round trip.
   The channel must return every credit within a bounded time, and never wait
   for anything that the engine does on another port.
 
