@@ -51,7 +51,7 @@
       "+test=fills,counterexamples",
       "+test=migration",
       "+test=backpressure,write_credits",
-      "+test=core_reset,ring_reset,migration_reset",
+      "+test=core_reset,ring_reset,migration_reset,response_reset",
       "+test=resets",
       "+test=repeat,chains",
       "+test=idle_gates,repeat_deep"
