@@ -257,3 +257,21 @@ Murphi models cover only what ``doc/spec.rst`` says they keep.
        command of the abandoned migration after the reset, other pages
        correct, the page correct once software rewrites it. The undefined
        page itself is not scored.
+   * - S8
+     - One port held without write-beat credits, with three reads of new
+       lines of its group behind the waiting write. The port takes two
+       fetches, the third waits at the head of the tracker's single fetch
+       queue, and fetches to every other group stop until the credits
+       return, while the interface said that other ports' fetches go on.
+     - minor, open
+     - The interface document (section Credits) now states the limit: other
+       ports' fetches go on only while the held port has room for the
+       fetches sent to it. The channel must return credits within a bounded
+       time, so the stall ends. A fix would give each port its own fetch
+       queue; not made, because the RTL of the release stays as it is.
+     - ``+test=backpressure,write_credits`` asserts the rule while the held
+       port has room (nothing of the held group leaves before the waiting
+       write, other groups fetched within 9 cycles and answered within the
+       unloaded time plus the channel's jitter). The stall itself was seen
+       in a probe of that run with three reads queued to the held group; no
+       bench run asserts it.

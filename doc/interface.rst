@@ -231,9 +231,14 @@ Rules for each port:
   two write-beat credits of its line. A port keeps its commands in order, so
   a write waiting there for credits also holds back every later command of
   that port: the group's fetches and, on the table group, every remap miss.
-  Fetches on the other ports go on while free slots remain. A read to
+  Fetches on the other ports go on while free slots remain and the held
+  port has room for the fetches sent to it. It takes two fetches behind its
+  waiting write. A further fetch to its group, or on the table group a
+  further remap miss, then waits at the head of the tracker's fetch queue,
+  which serves all ports in order, so no port gets a fetch until the
+  credits return. While the held port has room, a read to
   another group that hits in the remap cache and finds a free slot is
-  therefore at its port within the 9 cycles of a remap hit
+  at its port within the 9 cycles of a remap hit
   (`Throughput and latency`_), and its response is no later than on an
   engine with every credit free, apart from the variation of the channel's
   round trip.
