@@ -47,7 +47,7 @@
       "+test=workload_sweep",
       "+test=latency",
       "+test=misses,lru_sweep",
-      "+test=ordering",
+      "+test=ordering,remap_sets",
       "+test=fills,counterexamples",
       "+test=migration",
       "+test=backpressure,write_credits",

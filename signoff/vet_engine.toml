@@ -106,11 +106,11 @@ plusargs = [
   "+test=workload_sweep",
   "+test=latency",
   "+test=misses,lru_sweep",
-  "+test=ordering",
+  "+test=ordering,remap_sets",
   "+test=fills,counterexamples",
   "+test=migration",
   "+test=backpressure,write_credits",
-  "+test=core_reset,ring_reset,migration_reset",
+  "+test=core_reset,ring_reset,migration_reset,response_reset",
   "+test=resets",
   "+test=repeat,chains",
   "+test=idle_gates,repeat_deep"
