@@ -42,7 +42,7 @@ The test command is `make check`, which `.ci/run` calls after installing what it
 | target | what it does |
 |---|---|
 | `make sim` | the testbench runs listed in `design.json` |
-| `make sim-gates` | the same runs with a checker of the regional gate timing and the buffer lane reads bound into the RTL |
+| `make sim-gates` | the same runs with the extra bench's checkers at the gate cells and macros (gate timing, buffer lane reads, remap installs) and a check of each gate against its region's terms in the RTL |
 | `make synth` | synthesis into `build/vet_engine/synth/` |
 | `make floorplan pdn place cts route eco final` | the layout stages, each with a database and DEF checkpoint |
 | `make equiv` | the synthesized netlist against the RTL, and the final netlist against the synthesized one |
