@@ -5,7 +5,10 @@ Mutants
 Sign-off's mutant check draws 30 mutants over all modules (bar 26) and 20 in
 control logic (bar 14). The first pass caught 23 and 17. Every survivor was
 applied by hand to a copy of the RTL, and each got a test where the
-specification states what it changes.
+specification states what it changes. In the ordinary run the extra bench
+(``[[extra_bench]]``) counts as well. At a release only the bench that
+``design.json`` names counts, and sign-off does not let that bench reach
+inside the design.
 
 Attempts
 --------
@@ -49,6 +52,47 @@ Attempts
    taken, and checks the tag and check word of the first response. It does
    not catch mutant 13 (see `Survivors`_).
 
+6. The checkers at the gate cells and macros were moved into the bench that
+   ``design.json`` names (commit a66bb9b), to count at a release. Built
+   against sign-off's mutated RTL of release 1.0 it failed mutants 0, 16
+   and 21 and passed every run without a mutant. Sign-off refused it.
+   ``signoff run ... --only lock,design,bench`` failed the design check::
+
+      fail bench/inside: 23 places where the bench reaches inside the design: tb/vet_tb_gates.sv:187 bind ICGx1_ASAP7_75t_L, tb/vet_tb_gates.sv:188 bind ICGx2_ASAP7_75t_L, ...
+
+   and ``--only gatesim`` on the release build failed all 24 items with
+   "found 0 clock gate cells, 8 lane macros and 8 remap macros, expected 4,
+   8 and 8", because the gate-level simulation does not keep the gate
+   cells' instance paths. The checkers went back to the extra bench
+   (commit fb0876b).
+7. A probe folded every output of the engine, in every cycle and whether
+   valid or not, into a hash, and ran the twelve runs on sign-off's mutated
+   RTL with each survivor and without one. Mutants 0, 1, 13, 17, 21 and 28
+   leave every output unchanged in every cycle of every run. Mutant 16
+   moves the migration's probe command (id 66) one cycle earlier and shifts
+   some read-credit pulses under traffic (run ``migration``, cycle 4719,
+   port 1), because the control region then runs on the buffer region's
+   idle count. The interface gives the sequencer's edge counts on an idle
+   engine only, where mutant 16 changes nothing, so no port test can hold
+   it without new behaviour in the specification.
+8. The interface document did not say that the datapath regions take the
+   control region's wake (a ring command waiting for the core, or the ring
+   reset synchronized into clk_core), which the RTL does. It now says so
+   (section Gate timing), and the run ``idle_gates`` ends with a ring reset
+   of the minimum length on a drained engine and checks that every gate
+   passes an edge. Mutant 17 fails it in the extra bench: "lookup gate
+   passed no edge during a ring reset of a drained engine".
+9. The checker at the gate cells now also holds each gate to the terms that
+   the pins decide: every gate passes each edge while the synchronized core
+   reset is high and 16 more, and the datapath gates pass the second edge
+   after req_valid is sampled high. Each rule failed once on a faulty RTL
+   copy: "u_gate_lookup gate blocked edge 2279, which it must pass up to
+   edge 2279" (the lookup wake one flop late) and "u_gate_control gate
+   blocked edge 2626, which it must pass up to edge 2642" (the regions left
+   without their reset term). The exact check against the region terms,
+   which no netlist keeps, stays in ``make sim-gates``
+   (``tb/vet_tb_gate_terms.sv``).
+
 Each check of attempts 1 to 4 was seen to fail on the mutant it targets, by
 repeating that mutant's run (``mutants/runs/NUMBER.log.cmd``): "control
 gate passed 2478 edges during datapath traffic with no ring command" (16),
@@ -62,26 +106,95 @@ or none, first bank 1 set 141", from zero, all-ones and random starts.
 Result
 ------
 
-Sign-off mutant run on the RTL with chained slots (``--only mutants``,
-2026-12-24, 673 s), same draw as before:
+Sign-off mutant runs on the RTL of release 1.0, which later commits leave
+unchanged, on the draw that sign-off binds:
 
-=========================  ==============  ==============
-Bench                      all modules     control logic
-=========================  ==============  ==============
-before the extra bench     23 of 30        17 of 20
-with the extra bench       25 of 30        18 of 20
-and the LRU run            26 of 30        18 of 20
-main bench alone           23 of 30        18 of 20
-bar                        26 of 30        14 of 20
-=========================  ==============  ==============
+=========================================  ==============  ==============
+Bench                                      all modules     control logic
+=========================================  ==============  ==============
+before the extra bench                     23 of 30        17 of 20
+with the extra bench                       25 of 30        18 of 20
+and the LRU run                            26 of 30        18 of 20
+and the ring-reset wake (attempt 8)        27 of 30        18 of 20
+main bench alone, all attempts             23 of 30        18 of 20
+bar                                        26 of 30        14 of 20
+=========================================  ==============  ==============
 
-The last row but two is ``signoff run ... --only
-lock,design,bench,coverage,mutants`` on commit 7471dd0 with the LRU run
-(2026-12-24, 360 s). The extra bench does not count at a release, where the
-main bench alone gives 23 of 30 and would miss the bar.
+The fourth row is ``signoff run ... --only
+lock,design,bench,coverage,mutants`` on commit 2e0e943 (2026-12-25, 700 s
+for the mutants), which also gave coverage of 98.6% of lines and 98.0% of
+branches. Its note gives the main bench alone at 76.7% over all modules and
+90.0% in control logic, which is what a release counts. The main bench
+therefore misses the release bar by three, and no test at the ports can
+close the gap on this draw (attempts 6 and 7): of its seven survivors, six
+change no output in any cycle of any run, and the seventh (16) changes only
+timing that the interface leaves free.
+
+Second draw
+-----------
+
+``signoff run ... -j 4 --seed 2 --only mutants`` measures the bench on a
+draw that it was not improved on. It is not a bar.
+
+=========================================  ==============  ==============
+Bench                                      all modules     control logic
+=========================================  ==============  ==============
+commit fb0876b                             23 of 30        19 of 20
+commit 2e0e943, main bench alone           26 of 30        19 of 20
+commit 2e0e943, with the extra bench       26 of 30        19 of 20
+=========================================  ==============  ==============
+
+The first run (2026-12-25, 616 s) left three survivors that change stated
+behaviour, and each got a test at the ports in commit 2e0e943. Mutant 18
+ties set address bit 6 of the bank 1, way 1 remap macro to 0, so two pages
+of one tag alias and one takes the other's entry. The run ``remap_sets``
+fails it: "tag 187 word 0000aaa022a: check 252ef4c08ba5b6c1, expected
+0000000000000000". Mutants 10 (the LRU bit of bank 2, set 155 held at 0)
+and 28 (the LRU update of bank 3, set 217 written to bank 1) break the
+replacement of one set. The extended ``lru_sweep`` checks replacement in all
+1,024 sets and fails both: "1 of 1024 pages used before a third page came
+into their set were no longer cached". Both runs pass without a mutant.
+
+The second run (2026-12-25, 619 s) left these. The probe of attempt 7, on
+the second draw's mutated RTL with the bench of commit 2e0e943, shows what
+each changes at the ports.
+
+=====  ==================  ===============================================
+No.    Module              What it changes
+=====  ==================  ===============================================
+4      vet_lookup          prefetch_fresh is cleared outside reset, so a
+                           prefetched entry is installed by a later probe
+                           instead. req_ready drops for a cycle more often
+                           (run ``workload``, cycle 2512); the rates stay
+                           at their goals.
+5      vet_migrate         Changes the register loaded when the lookup
+                           takes a migration's remap update. req_ready
+                           changes in one cycle of the ``migration`` run
+                           (cycle 57613), and every migration ends with
+                           the same table and check words.
+8      vet_clocking        An idle count of exactly 16 reads as 0, so a
+                           region can close for one cycle after a core
+                           reset or with IDLE_CYCLES of 16 or more.
+                           req_ready rises one cycle earlier after the
+                           sweep (run ``latency``, cycle 1292), which the
+                           interface gives as about 256 cycles.
+20     vet_clock_mux       clk_scan never reaches the core tree. The
+                           bench runs the functional mode only, and the
+                           scan shift simulation and the equivalence proof
+                           check the mux on the netlists. No output of
+                           the functional mode changes.
+98     vet_lookup          lru_clash holds whenever an LRU update waits,
+                           so a prefetch install waits longer. req_ready
+                           timing only.
+=====  ==================  ===============================================
+
+None of the five changes a rule of the interface document, so none got a
+test.
 
 Survivors
 ---------
+
+Survivors of both benches together:
 
 =====  ==================  ===============================================
 No.    Module              Why no test sees it
@@ -92,11 +205,6 @@ No.    Module              Why no test sees it
                            lookup reads it.
 13     vet_response_queue  The FIFO count loses its reset. The 16-entry
                            FIFO drains within the 51-cycle minimum reset.
-17     vet_engine          ct_wake is dropped from the datapath wake. Only
-                           the synchronized ring reset is lost, because the
-                           pending command is already in the busy term, and
-                           the specification does not say that a ring reset
-                           wakes the datapath regions.
 28     vet_tracker         slot_next_valid resets to 1. It is read only
                            through slot_open, masked by slot_valid, and an
                            allocation clears it.
@@ -108,19 +216,40 @@ No.    Module              Why no test sees it
                            stated rate.
 =====  ==================  ===============================================
 
-Mutant 0 (the LRU bit of one set not cleared by the sweep) is caught by
-the LRU run of the extra bench. Mutant 26 (a write-back address bit) was
-proved to change no output. The specification could state a wake of the
-datapath regions on a ring reset, and a test could then follow for 17.
+The main bench alone also misses four that only the checkers at the gate
+cells and macros see:
+
+=====  ==================  ===============================================
+No.    Module              What it changes
+=====  ==================  ===============================================
+0      vet_remap_cache     The sweep does not clear the LRU bit of bank 1,
+                           set 141. The first install into that set after
+                           a core reset goes to way 1. Replacement then
+                           works on the swapped ways alike, so no port
+                           sees it.
+16     vet_clocking        Each region reads the idle counter of its
+                           neighbour. Only the control and buffer regions
+                           differ, in edges passed and in timing that the
+                           interface leaves free (attempt 7).
+17     vet_engine          ct_wake is dropped from the datapath wake. The
+                           datapath regions miss the ring reset's wake,
+                           which no datapath flop reads.
+21     vet_tracker         The lane read enables stick at 1. The lanes are
+                           read every cycle, and no output takes the extra
+                           reads.
+=====  ==================  ===============================================
+
+Mutant 26 (a write-back address bit) was proved to change no output.
 
 Why 1, 13, 17 and 28 survive
 ----------------------------
 
 Each of the four was read in the RTL and run on the bench built against
 sign-off's mutated RTL of release 1.0, all twelve runs, seed 1 with
-all-ones start values. None of them fails a run. We found no behaviour at
-the ports or at a bound macro that the specification states and that one
-of them changes.
+all-ones start values. None of them failed a run. We found no behaviour at
+the ports or at a bound macro that the specification stated and that one
+of them changes. For 17 the specification was then found to omit the
+wake that the mutant removes (below).
 
 *13.* While the core reset is high, rsp_valid is held at 0, so the output
 register loads and the FIFO pops one entry on every edge. The lookup
@@ -193,11 +322,11 @@ release        117                  39
 mutant 17      0                    39
 =============  ===================  ==================
 
-The interface document, section Clock gating seen at the ports, gives the
-datapath wake as req_valid through the lookup's flop and does not list a
-ring reset, so a test written from it would expect the mutant's behaviour,
-and the release's 117 edges are outside the rules written there. We wrote no test, and the specification
-was not changed.
+The interface document gave the datapath wake as req_valid through the
+lookup's flop only, so the release's 117 edges were outside the rules
+written there. The document now states the RTL's wake (attempt 8), and the
+ring reset at the end of ``idle_gates`` fails mutant 17 in the extra bench.
+No port sees it, so the main bench still does not.
 
 Run time
 --------
