@@ -303,3 +303,30 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 134,672
      - this table
+   * - checkers at the cells in the main bench, ``--only lock,design,bench`` on a66bb9b
+     - design check failed: the bench reaches inside the design in 23 places (the binds); ``--only gatesim`` on the release build 0 of 24 (no gate cell found); undone in fb0876b
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - new tests, ``--only lock,design,bench,coverage,mutants`` on 2e0e943
+     - bench 17 of 17, coverage 98.6% and 98.0%, mutants 27 of 30 and 18 of 20 (main bench 23 of 30); ``--only gatesim`` on the release 1.0 build 24 of 24
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - second draw, ``--seed 2 --only mutants`` on fb0876b and on 2e0e943
+     - 23 of 30 and 19 of 20, then 26 of 30 and 19 of 20 by the main bench alone (not a bar)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
