@@ -272,6 +272,16 @@ Murphi models cover only what ``doc/spec.rst`` says they keep.
      - ``+test=backpressure,write_credits`` asserts the rule while the held
        port has room (nothing of the held group leaves before the waiting
        write, other groups fetched within 9 cycles and answered within the
-       unloaded time plus the channel's jitter). The stall itself was seen
-       in a probe of that run with three reads queued to the held group; no
-       bench run asserts it.
+       unloaded time plus the channel's jitter). The same run asserts the
+       stall, once on data group 2 and once on the table group. A write
+       waits at the held port, and three reads of new lines of its group are
+       queued, then two reads of new lines in each other group and, on the
+       table group, a read that misses in the remap cache. For 300 cycles no
+       port sends a command, although at least four of the reads have been
+       taken. Once the credits return, the held port sends the waiting write,
+       the first two fetches next and the third after them, with the remap
+       miss's table fetch after the first two. The other groups' lines are
+       fetched in request order, each once, and every read is answered with
+       the right word. A copy of the RTL whose fetch queue swaps a blocked
+       head with the entry behind it fails this run on both groups (the
+       other three ports sent two commands each during the 300 cycles).
