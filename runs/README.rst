@@ -330,3 +330,21 @@ command's record check compares later runs with it.
      -
      -
      - mutants.rst
+   * - release 1.1: ``make signoff SIGNOFF_ARGS=--release PNR_THREADS=8`` on a clean clone of b95587b, 2026-12-25
+     - GDS, every sign-off check at the release bars; SIGNOFF FAIL, 28 passed, mutants 23 of 30 by the main bench; record check passed; own checks pass
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, 134,672 placed, 68.4%
+     - release_1.1.rst
+   * - release 1.1 views: ``make views views-read`` on the build of b95587b, 2026-12-25
+     - every view written and read; the files of release 1.0 (the GDS apart from its header dates)
+     - +40.0 (timer)
+     - 0
+     - +4.9 (timer, shift FF)
+     -
+     -
+     - 264,380 instances in the netlist view
+     - release_1.1.rst

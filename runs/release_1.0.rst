@@ -109,7 +109,7 @@ vet_engine.v               32,884,624    26cea4cb99901445  264,380 instances, 12
 vet_engine_slow.spef       201,900,684   d42a31abdfc9a03d  read with the netlist at each corner; the
 vet_engine_typical.spef    201,900,684   d42a31abdfc9a03d  three are equal, because the kit has one
 vet_engine_fast.spef       201,900,684   d42a31abdfc9a03d  set of extraction rules
-vet_engine_func.sdc        1,187,446     f9d8984889784119  no unconstrained endpoint; setup 40.0 /
+vet_engine_func.sdc        1,187,446     f9d89848897841bf  no unconstrained endpoint; setup 40.0 /
                                                            167.4 / 220.6 ps, hold 23.5 / 13.0 / 6.1
                                                            ps (SS / TT / FF)
 vet_engine_shift.sdc       3,338,245     f42b01da3012c256  no unconstrained endpoint; setup 4,625.6 /

@@ -6,11 +6,11 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 ![Routed layout: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). `signoff/pending` is empty. That commit is release 1.0 (`runs/release_1.0.rst`), with its hand-off views written and read back by `make views views-read`. Its release run, `make signoff SIGNOFF_ARGS=--release` on the same build, ended SIGNOFF FAIL on the mutant check alone: at a release only the main bench counts, and it catches 23 of 30 (bar 26), while the extra bench, whose checker binds to the clock gate cells and the SRAM macros, brings the ordinary run to 26 of 30 and 18 of 20 in control logic (`runs/mutants.rst`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (release 1.0, 2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). **The release runs of 1.0 and 1.1 fail sign-off's mutant check, so neither release passes the release bars.** Release 1.1 is commit b95587b (`runs/release_1.1.rst`), with the RTL, constraints and flow of 1.0 and a stronger testbench. `make signoff SIGNOFF_ARGS=--release` on a clean clone of it (2026-12-25, 08:50 to 10:15 UTC) rebuilt the layout with every figure of 1.0, the record check passed against `runs/signoff.csv`, and the run ended SIGNOFF FAIL with 28 checks passed and the mutant check failed: at a release only the main bench counts, and it catches 23 of 30 over all modules (bar 26). The ordinary run also counts the extra bench, whose checkers bind to the clock gate cells and SRAM macros, and catches 27 of 30. Sign-off does not let the main bench reach inside the design, and six of its seven survivors change no output in any cycle (`runs/mutants.rst`), so the miss stands in `signoff/pending` under its own key. `make views views-read` on that build gave the views of 1.0 again. A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures below come from the whole `make signoff` run on a clean checkout of commit 30ea188, release 1.0 (2026-12-24, 22:59 to 00:44 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. The earlier whole run on commit e82a373 built the same layout and gave every figure the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
+Figures below come from the whole `make signoff` run on a clean checkout of commit 30ea188, release 1.0 (2026-12-24, 22:59 to 00:44 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. The release run of 1.1 (commit b95587b, 2026-12-25) and the earlier whole run on commit e82a373 built the same layout and gave every figure the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Figures below come from the whole `make signoff` run on a clean checkout of comm
 | router DRC, overflow | none | 0 markers, no overflow | `make final`, sign-off routing |
 | equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
 | coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 with the extra bench; the main bench alone 23 of 30 and 18 of 20, which is what a release counts | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | the main bench alone, which is what a release counts: 23 of 30 and 18 of 20 (release run of 1.1, fails); with the extra bench 27 of 30 and 18 of 20 (commit 2e0e943); on a second draw the main bench 26 of 30 | sign-off |
 | clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, each of the 2,127 crossings counted taken by an entry | sign-off |
 
 ## Use
