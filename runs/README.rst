@@ -348,3 +348,12 @@ command's record check compares later runs with it.
      -
      - 264,380 instances in the netlist view
      - release_1.1.rst
+   * - CI rehearsal, clean checkout of dc76295, empty HOME, 42 min
+     - GDS and CI sign-off subset; 15 passed, 0 failed, nothing open
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 134,672
+     - this table
