@@ -7,7 +7,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # rewritten when that hash changes, so edits decide a rebuild and dates do not
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "TRACKER_SLOTS=$(TRACKER_SLOTS)"; \
+	@{ sha256sum $(SYNTH_INPUTS); echo "TRACKER_SLOTS=$(TRACKER_SLOTS)"; echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; \
 	   echo "PLATFORM_DIR=$(PLATFORM_DIR)"; gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
