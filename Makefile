@@ -1,7 +1,30 @@
 TOP := vet_engine
 TRACKER_SLOTS := 64
 
-BUILD_DIR := build/$(TOP)
+# SPEED GRADES
+# One RTL, two sign-off levels: vet_engine at 851 ps (the default) and
+# vet_engine_1300 at 769 ps, each with its own build folder, design file,
+# sign-off configuration and flow settings (make GRADE=1300 ...)
+GRADE ?= 851
+ifeq ($(GRADE),851)
+LEVEL := vet_engine
+CORE_PERIOD_PS := 851
+DESIGN_JSON := design.json
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),1300)
+LEVEL := vet_engine_1300
+CORE_PERIOD_PS := 769
+DESIGN_JSON := design_1300.json
+GRADE_SETTINGS := flow/grade_1300.tcl
+else
+$(error GRADE is 851 or 1300, not '$(GRADE)')
+endif
+
+# The functional SDC takes the clk_core period from the environment
+export CORE_PERIOD_PS
+export GRADE_SETTINGS
+
+BUILD_DIR := build/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -28,7 +51,6 @@ lint:
 # Bench files and runs come from design.json, as sign-off reads them. The
 # simulator prints its own report lines, starting "- ", after the bench's last line.
 SIM_DIR := $(BUILD_DIR)/sim
-DESIGN_JSON := design.json
 BENCH_QUERY = python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))'
 
 $(SIM_DIR)/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) | $(DESIGN_JSON)
@@ -74,6 +96,21 @@ sim-gates: $(SIM_GATES_DIR)/obj/Vvet_tb
 
 model:
 	$(MAKE) -C model/murphi
+
+# GRADE DESIGN FILE
+# design_1300.json is design.json with the 1.3 GHz grade's clk_core period. It
+# is generated here and committed, because sign-off reads it from the checkout;
+# check-grade-design fails where the committed copy is out of date.
+GRADE_DESIGN_RULE = sed 's/"port": "clk_core", "period_ns": 0.851, "target_ns": 0.851/"port": "clk_core", "period_ns": 0.769, "target_ns": 0.769/' design.json
+
+.PHONY: grade-design check-grade-design
+grade-design:
+	$(GRADE_DESIGN_RULE) > design_1300.json
+	@grep -q '"period_ns": 0.769' design_1300.json || { echo "design.json has no clk_core period of 0.851 to replace"; rm design_1300.json; exit 1; }
+
+check-grade-design:
+	@$(GRADE_DESIGN_RULE) | cmp - design_1300.json && grep -q '"period_ns": 0.769' design_1300.json \
+	  || { echo "design_1300.json is not design.json at 0.769 ns: run make grade-design"; exit 1; }
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -227,8 +264,8 @@ power-sources: $(BUILD_DIR)/place/ir/VDD.txt
 	python3 scripts/power_sources.py $(BUILD_DIR)/place/ir/sources.txt signoff/power_sources.toml
 
 # SIGN-OFF STEPS
-SIGNOFF_CONFIG := signoff/vet_engine.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := build/checks/$(LEVEL)
 .PHONY: check-function check-early check-layout
 
 check-function:
@@ -246,8 +283,10 @@ check-layout: $(BUILD_DIR)/final/$(TOP).gds
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is open.
 # Sign-off judges its own open items against signoff/pending; an own check that
-# fails counts as open only where signoff/pending lists its step by name.
+# fails counts as open only where signoff/pending lists its step by name, after
+# the level's name and a slash for the 1.3 GHz grade.
 PENDING := signoff/pending
+PENDING_PREFIX := $(if $(filter vet_engine,$(LEVEL)),,$(LEVEL)/)
 CHECK_STEPS := check-function sim-gates reset-x reset-x-cases final equiv scan-shift scan-shift-cases check-early check_floorplan \
   check-layout check-gating check-vt check_clock check-cases
 
@@ -256,7 +295,7 @@ define run_steps
 	for step in $(1); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "pass: $$step"; \
-	  elif grep -q "^$$step " $(PENDING) 2>/dev/null; then open="$$open $$step"; echo "open: $$step ($(PENDING))"; \
+	  elif grep -q "^$(PENDING_PREFIX)$$step " $(PENDING) 2>/dev/null; then open="$$open $$step"; echo "open: $$step ($(PENDING))"; \
 	  else failed=$$((failed + 1)); echo "FAIL: $$step"; fi; \
 	done; \
 	test -z "$$open" || echo "open items listed in $(PENDING):$$open"; \

@@ -1,7 +1,10 @@
 # Times in ps, capacitances in fF
 
 # CLOCKS
-create_clock -name clk_core -period 851 [get_ports clk_core]
+# The speed grade gives the clk_core period: 851 for vet_engine, 769 for
+# vet_engine_1300. Sign-off and make set it; a reader without it stops here.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -69,10 +72,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # two-stage synchronizer or carries data that a toggle handshake holds stable
 # until the synchronized toggle is seen, at least one receiving cycle later.
 # The paths are therefore bounded instead of timed, to one clk_core period
-# (851 ps, the smaller period), so held data settle before the toggle can be
-# used on either side. Hold between unrelated edges has no meaning here.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# (the smaller period), so held data settle before the toggle can be used on
+# either side. Hold between unrelated edges has no meaning here.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
@@ -81,7 +84,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # first stage of their synchronizers. They are bounded to one clk_core period
 # like the other crossings, which keeps the pin-to-flop wire short, and have
 # no hold requirement because either edge may arrive at any time.
-set_max_delay 851 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # SCAN DATA

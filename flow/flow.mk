@@ -11,7 +11,10 @@ PLACE_DIR := $(BUILD_DIR)/place
 
 .PHONY: floorplan pdn place ir picture check_floorplan
 
-settings_of = awk '/^\# [A-Z ]+$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(PD_SETTINGS)
+# A grade's settings file has the same sections and counts with them, and the
+# grade's clk_core period counts for every stage
+settings_of = echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; \
+  awk '/^\# [A-Z ]+$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(PD_SETTINGS) $(GRADE_SETTINGS)
 
 # Stamps name the files under the build folder by their place inside it, so a
 # stage does not rerun when the same content is built in another folder

@@ -162,6 +162,12 @@ set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 # VIEWS
 set views_reset_clocks {core_rst_n clk_core ring_rst_n clk_ring} ;# asynchronous reset pins, each with its synchronizer's clock
 
+# GRADE
+# A speed grade other than vet_engine overrides some settings above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # TRIALS
 if {[info exists ::env(SETTINGS_EXTRA)]} {
   source $::env(SETTINGS_EXTRA)

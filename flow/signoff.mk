@@ -22,11 +22,11 @@ signoff-disk:
 	  echo "signoff: $$free GB free under $$folder"; \
 	done
 
-# Sign-off reads the layout named in its configuration, which is build/$(TOP),
+# Sign-off reads the layout named in its configuration, which is build/$(LEVEL),
 # so a build elsewhere would be judged by the wrong files
 signoff-whole: signoff-disk
-	@test "$$(realpath -m $(BUILD_DIR))" = "$$(realpath -m build/$(TOP))" || \
-	  { echo "signoff: $(SIGNOFF_CONFIG) reads build/$(TOP), not BUILD_DIR=$(BUILD_DIR)"; exit 1; }
+	@test "$$(realpath -m $(BUILD_DIR))" = "$$(realpath -m build/$(LEVEL))" || \
+	  { echo "signoff: $(SIGNOFF_CONFIG) reads build/$(LEVEL), not BUILD_DIR=$(BUILD_DIR)"; exit 1; }
 	@case " $(SIGNOFF_ARGS) " in *" --only"*|*" --early"*) \
 	  echo "signoff: the whole run takes no --only or --early"; exit 1;; esac
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
