@@ -11,11 +11,13 @@ LEVEL := vet_engine
 CORE_PERIOD_PS := 851
 DESIGN_JSON := design.json
 GRADE_SETTINGS :=
+TRUNK_ARRIVALS := Planned arrivals
 else ifeq ($(GRADE),1300)
 LEVEL := vet_engine_1300
 CORE_PERIOD_PS := 769
 DESIGN_JSON := design_1300.json
 GRADE_SETTINGS := flow/grade_1300.tcl
+TRUNK_ARRIVALS := Planned arrivals, vet_engine_1300
 else
 $(error GRADE is 851 or 1300, not '$(GRADE)')
 endif
@@ -250,9 +252,10 @@ check-cases:
 	             "check_vt.py --max-slvt 28 tests/cases/vt_unparsed.def" \
 	             "check_clock.py --reports tests/cases/check_clock_bad --plan doc/trunk_plan.rst" \
 	             "check_clock.py --reports tests/cases/check_clock_shift_skew --plan doc/trunk_plan.rst" \
+	             "check_clock.py --reports tests/cases/check_clock_bad --plan doc/trunk_plan.rst --arrivals 'Planned arrivals, no grade'" \
 	             "power_sources.py tests/cases/power_sources_unparsed.txt /dev/null" \
 	             "power_sources.py tests/cases/power_sources_one_net.txt /dev/null"; do \
-	  if python3 scripts/$$case > /dev/null 2>&1; then echo "FAIL: $$case passed"; exit 1; fi; \
+	  if eval "python3 scripts/$$case" > /dev/null 2>&1; then echo "FAIL: $$case passed"; exit 1; fi; \
 	  echo "caught: $$case"; \
 	done
 
@@ -266,10 +269,15 @@ power-sources: $(BUILD_DIR)/place/ir/VDD.txt
 # SIGN-OFF STEPS
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := build/checks/$(LEVEL)
-.PHONY: check-function check-early check-layout
+.PHONY: check-function check-bench check-early check-layout
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Coverage and mutants do not depend on the period, so the 1.3 GHz grade runs
+# the bench alone
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 check-early: $(BUILD_DIR)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(TOP).def --out $(SIGNOFF_OUT)/early
@@ -287,8 +295,12 @@ check-layout: $(BUILD_DIR)/final/$(TOP).gds
 # the level's name and a slash for the 1.3 GHz grade.
 PENDING := signoff/pending
 PENDING_PREFIX := $(if $(filter vet_engine,$(LEVEL)),,$(LEVEL)/)
+ifeq ($(LEVEL),vet_engine)
 CHECK_STEPS := check-function sim-gates reset-x reset-x-cases final equiv scan-shift scan-shift-cases check-early check_floorplan \
-  check-layout check-gating check-vt check_clock check-cases
+  check-layout check-gating check-vt check_clock check-cases check-grade-design
+else
+CHECK_STEPS := check-bench final equiv check-early check_floorplan check-layout check-gating check-vt check_clock
+endif
 
 define run_steps
 	+@passed=0; failed=0; open=""; \
@@ -303,8 +315,16 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: check
+# Both grades run side by side, and each one's lines are printed together
+# once it ends
+.PHONY: check check-steps check-851 check-1300
 check:
+	+$(MAKE) --no-print-directory -j2 --output-sync=recurse check-851 check-1300
+
+check-851 check-1300:
+	+$(MAKE) --no-print-directory GRADE=$(subst check-,,$@) check-steps
+
+check-steps:
 	$(call run_steps,$(CHECK_STEPS))
 
 include flow/signoff.mk

@@ -198,4 +198,4 @@ final: $(FINAL_DIR)/$(TOP).gds
 
 # CHECK OF THE CLOCK TREE
 check_clock: $(FINAL_DIR)/$(TOP).odb
-	python3 scripts/check_clock.py --reports $(FINAL_DIR) --plan doc/trunk_plan.rst
+	python3 scripts/check_clock.py --reports $(FINAL_DIR) --plan doc/trunk_plan.rst --arrivals "$(TRUNK_ARRIVALS)"

@@ -24,7 +24,7 @@ def section_lines(text, title):
     raise ValueError(f"no section '{title}' in the plan")
 
 
-def read_plan(path):
+def read_plan(path, arrivals_title):
     text = path.read_text()
     limits = {}
     for line in section_lines(text, "Limits"):
@@ -36,7 +36,7 @@ def read_plan(path):
             raise ValueError(f"the plan's Limits table has no row '{name}'")
 
     planned = {}
-    for line in section_lines(text, "Planned arrivals"):
+    for line in section_lines(text, arrivals_title):
         fields = line.split()
         if len(fields) == 5 and re.match(r"^[a-z]+$", fields[0]):
             try:
@@ -87,11 +87,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--plan", required=True, type=pathlib.Path)
+    parser.add_argument("--arrivals", default="Planned arrivals", help="title of the plan's section for this grade")
     args = parser.parse_args()
 
     faults = []
     try:
-        limits, planned = read_plan(args.plan)
+        limits, planned = read_plan(args.plan, args.arrivals)
     except (OSError, ValueError) as error:
         print(f"FAIL plan: {error}")
         return 1
