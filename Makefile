@@ -12,12 +12,14 @@ CORE_PERIOD_PS := 851
 DESIGN_JSON := design.json
 GRADE_SETTINGS :=
 TRUNK_ARRIVALS := Planned arrivals
+CELL_FLAVOURS := L
 else ifeq ($(GRADE),1300)
 LEVEL := vet_engine_1300
 CORE_PERIOD_PS := 769
 DESIGN_JSON := design_1300.json
 GRADE_SETTINGS := flow/grade_1300.tcl
 TRUNK_ARRIVALS := Planned arrivals, vet_engine_1300
+CELL_FLAVOURS := L SL
 else
 $(error GRADE is 851 or 1300, not '$(GRADE)')
 endif
@@ -137,13 +139,13 @@ SCAN_KIT_SEQUENTIAL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_22
 # The kit has RVT models only, and the flavour does not change the function
 $(SCAN_DIR)/cells.v: $(SCAN_KIT_COMBINATIONAL) $(SCAN_KIT_SEQUENTIAL)
 	@mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+	for flavour in $(CELL_FLAVOURS); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@
 
 # Under Verilator the kit's flop models race in the zero-delay netlist, so that run
 # takes the flops and the clock gate from tests/scan/scan_cells.v
 $(SCAN_DIR)/cells_verilator.v: $(SCAN_KIT_COMBINATIONAL)
 	@mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+	for flavour in $(CELL_FLAVOURS); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done > $@
 
 # The flow can rerun during a check, so the netlist and chain list under test are copies
 $(SCAN_DIR)/inputs.sha256: FORCE

@@ -563,8 +563,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+if {$slvt_cells ne ""} {
+  unset_dont_use $slvt_cells
+}
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_cells ne ""} {
+  set_dont_use $slvt_cells
+}
 unset_dont_use $hold_cells
+if {$slvt_cells ne ""} {
+  set_dont_use $slvt_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement

@@ -74,6 +74,61 @@ proc mend_hold {mode} {
   }
 }
 
+# Hold repair before routing pads some port inputs against estimated wire,
+# and extraction can then show more hold slack than needed and a setup miss
+# at SS on the same path. Each delay cell on such a path steps down to the next
+# smaller cell while every hold path through it keeps the ECO margin at FF,
+# until the endpoint meets setup. A port buffer that repair made a delay cell
+# is stepped down alike.
+proc worst_through {cell check} {
+  set scene [dict get {max slow min fast} $check]
+  set path [find_timing_paths -path_delay $check -scenes $scene -through [get_pins [get_full_name $cell]/Y] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc trim_setup {} {
+  global eco_hold_margin eco_setup_trigger eco_trim_cells touched_nets new_cells
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_trigger]
+  puts "ECO func: [llength $paths] setup endpoints below $eco_setup_trigger ps at SS"
+  foreach path $paths {
+    set name [get_full_name [get_property $path endpoint]]
+    set before [get_property $path slack]
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [lsearch -exact $eco_trim_cells [get_property $cell ref_name]] >= 0 \
+          && [lsearch -exact $cells $cell] < 0} {
+        lappend cells $cell
+      }
+    }
+    set changes {}
+    foreach cell $cells {
+      set index [lsearch -exact $eco_trim_cells [get_property $cell ref_name]]
+      while {$index < [llength $eco_trim_cells] - 1 && [worst_through $cell max] < $eco_setup_trigger} {
+        set master [get_property $cell ref_name]
+        replace_cell $cell [lindex $eco_trim_cells [incr index]]
+        if {[worst_through $cell min] < $eco_hold_margin} {
+          replace_cell $cell $master
+          break
+        }
+        lappend changes "[get_full_name $cell] $master -> [get_property $cell ref_name]"
+        lappend new_cells [get_full_name $cell]
+        foreach pin [get_pins -of_objects $cell] {
+          lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+        }
+      }
+    }
+    set after [get_property [find_timing_paths -path_delay max -scenes slow -to [endpoint_object $name] \
+      -group_path_count 1 -endpoint_path_count 1] slack]
+    puts [format "ECO func %s setup %.1f -> %.1f ps: %s" $name $before $after [join $changes {, }]]
+  }
+}
+
 # READ
 define_corners {*}$corners
 foreach lib $slow_libs {
@@ -108,9 +163,12 @@ set_global_routing_layer_adjustment $routing_layers $route_adjustment
 remove_fillers
 global_route -start_incremental
 
-# HOLD REPAIR
+# SETUP AND HOLD REPAIR
 set touched_nets {}
 set new_cells {}
+if {$mode eq "func"} {
+  trim_setup
+}
 mend_hold $mode
 if {[llength $new_cells] > 0} {
   report_checks -path_delay max -scene slow -through [get_pins [lmap cell $new_cells {string cat $cell /A}]] \

@@ -185,11 +185,12 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
-	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
 	  -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
-	  -rd in_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  -rd in_files="$(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep -h 'ERROR\|WARNING\|GDS_ALLOW_EMPTY' $(FINAL_DIR)/gds.log | sort | uniq -c

@@ -1,3 +1,26 @@
+# DESIGN AND KIT
+# SLVT cells are loaded but barred, and only setup repair after the tree and
+# on global routes may swap them in, on paths that still fail
+lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+lappend slow_libs \
+  $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+set slvt_cells *_ASAP7_75t_SL
+lappend dont_use_cells $slvt_cells
+
+# CLOCK TREE
+lappend fast_libs \
+  $lib_dir/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz
+
 # IR ESTIMATE
 set power_total_mw 100.0             ;# the 90 mW estimate scaled from 851 to 769 ps
 set power_macro_mw {fakeram_256x64 3.32 fakeregfile_64x64 2.22}
+# ROUTING
+# Filling goes by threshold implant, so SLVT cells need SLVT fillers beside them
+lappend filler_cells DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
+  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

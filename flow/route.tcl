@@ -50,8 +50,17 @@ report_timing_summary "global route"
 # REPAIR ON GLOBAL ROUTES
 # Clock and trunk cells are dont_touch from the tree stage, so repair leaves them
 global_route -start_incremental
+if {$slvt_cells ne ""} {
+  unset_dont_use $slvt_cells
+}
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_cells ne ""} {
+  set_dont_use $slvt_cells
+}
 unset_dont_use $hold_cells
+if {$slvt_cells ne ""} {
+  set_dont_use $slvt_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 estimate_parasitics -global_routing
 report_timing_summary "repaired on global routes"

@@ -14,6 +14,7 @@ set slow_libs [list \
   $lib_dir/fakeram_256x64.lib \
   $lib_dir/fakeregfile_64x64.lib]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set slvt_cells {}                    ;# cells that setup repair alone may swap in, none at 851 ps
 set site_name asap7sc7p5t
 
 # FLOORPLAN
@@ -154,6 +155,8 @@ set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 set eco_hold_margin 5                ;# ps at FF on extracted wires, for pins that miss hold
 set eco_hold_trigger 3               ;# ps at FF, pins below it are mended
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco_setup_trigger 0              ;# ps at SS, functional endpoints below it get their delay cells trimmed
+set eco_trim_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # FINAL
 set corners {slow fast}

@@ -3,15 +3,23 @@ set results $::env(RESULTS)
 set slack_limit $::env(SLACK_LIMIT)
 
 # READ
-# The placed database at SS, with wires estimated from placement and ideal clocks
+# A placed database at SS, with wires estimated from placement and ideal
+# clocks, or a routed one with its extracted parasitics and the built tree
 read_db $::env(INPUT)
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  source $sdc_file
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 # ENDPOINTS
 # One path to each endpoint under the limit, worst first
