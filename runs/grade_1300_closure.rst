@@ -1,0 +1,176 @@
+Closure of vet_engine_1300 at 769 ps
+====================================
+
+vet_engine_1300 is the same RTL, outline, macros and tree as vet_engine, with
+clk_core at 769 ps. The period is 82 ps shorter and the port budgets outside
+the block stay in nanoseconds, so every path with less than 82 ps of slack at
+851 ps fails at first. Slack below is the router's own, at SS in the
+functional mode, and rests on the typical-only SRAM models, so every figure is
+an estimate. Placement figures use wires estimated from placement and ideal
+clocks. Routed figures use the router's extraction and the built tree.
+
+First placement with the flow of release 1.0
+--------------------------------------------
+
+``make GRADE=1300 place`` on commit 1bddd93, with the flow, RTL and settings
+of release 1.0 and only the grade's period (and its IR estimate figures)
+changed. Synthesis at 769 ps gave 118,328 cells and 27,602 registers (117,783
+at 851 ps) and estimated the clock met by 10 ps. Placement reached 64.2%
+utilization (62.9% at 851 ps) and WNS -152.1 ps, TNS -8,249 ps. The same
+flow at 851 ps on the same day gave -17.8 ps at placement and +39.3 ps once
+routed, so the placement estimate reads about 55 ps worse than the routed
+result.
+
+``flow/slack_report.tcl`` and ``scripts/path_classes.py`` give the histogram
+of the 613 endpoints under +82 ps (one path each):
+
+.. code-block:: text
+
+   -160 to -150    1      -40 to -30    27      +20 to +30     4
+   -150 to -140    2      -30 to -20   106      +30 to +40    13
+   -120 to -110    1      -20 to -10    70      +40 to +50    47
+   -110 to -100    3      -10 to  +0    16      +50 to +60    45
+   -100 to  -90    1       +0 to +10    13      +60 to +70    59
+    -80 to  -70    3      +10 to +20    13      +70 to +80   108
+    -70 to  -60    2                            +80 to +90    33
+    -60 to  -50   18
+    -50 to  -40   28
+
+278 endpoints failed. A path is counted as a port path if it starts or ends at
+a port, as macro access if it starts or ends at an SRAM, as fan-out if one
+net on it drives 32 loads or more, as wire if wire is 40% or more of its
+delay, and as logic depth otherwise. No class of wire alone appeared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst
+     - register pairs (worst first)
+   * - logic depth
+     - 15
+     - -152.1
+     - slot_waiting to handover_to (16 cells, 741 ps of cells), handover_from
+       to handover_to, e3_valid to the LRU read (the E5 stall into
+       lru_read), slot_waiting to handover_from, srv_id to rs_tag,
+       slot_beat to srv_pick_id
+   * - macro access
+     - 8
+     - -142.9
+     - e5_alloc to the lane macros' write enable, head_valid of the channel
+       ports to the lane macros (fill arbitration)
+   * - fan-out
+     - 255
+     - -57.2
+     - read_bank of the remap cache (34 loads) into e3_addr (136
+       endpoints), e1_dpn, the prefetch and demand state, issue_ptr and
+       req_ready of the ingress
+   * - port
+     - 0
+     -
+     - none at placement, where the clocks are ideal
+
+rsp_ready does not fail at placement, because its budget counts from the
+mean clock arrival and the clocks are ideal there. At 851 ps it had +47.2 ps
+at sign-off, so it becomes about -34.8 ps once the tree is built.
+
+Routed with the flow of release 1.0 (run A)
+-------------------------------------------
+
+The same database taken through the tree, routing, ECO and final stages.
+The route stage already read the SLVT Liberty of the next change, but the
+database held no SLVT masters, so no cell was swapped and the run is the flow
+of release 1.0 in effect.
+
+.. code-block:: text
+
+   TIMING repaired                    worst slack max -44.2   (after the tree)
+   TIMING repaired on global routes   worst slack max -1.4
+   TIMING func                        worst slack max -96.9   tns max -545.2
+   path delay                                         -30.3
+
+The register paths came out within 13.4 ps of meeting (the tracker's
+hand-over, the E5 stall into the LRU read, the fill pointer into a lane
+macro). The worst paths were channel read-data inputs into rd_data_q and
+scan_in[15] into the ring chain's first flop, each behind a string of hold
+delay cells:
+
+.. code-block:: text
+
+   ch1_rd_data[219] (in)      input external delay 425.0
+   hold16281/Y (BUFx3)           22.8
+   hold16282/Y (BUFx2)           18.1
+   input400/Y (HB1xp67)         140.6    port buffer, resized by hold repair
+   hold20928/Y (HB2xp67)         83.3
+   hold20929/Y (HB2xp67)         39.3
+   slack (VIOLATED)             -96.9
+
+The same path had +81 ps of hold slack at FF in func and +74 ps in shift.
+Hold repair after the tree and on global routes had padded it against
+estimated wire and left more delay than extraction needs, and an HB cell
+costs two to three times its FF delay at SS. At 851 ps the same kind of
+padding fitted in the 82 ps more. The latest sink stood at 373.6 ps (SS) and
+251.0 ps (FF), with 56.2 and 40.6 ps of skew.
+
+SLVT in setup repair and a setup ECO (run B)
+--------------------------------------------
+
+Two changes of the flow, both made for the grade and both no-ops at 851 ps
+(commit c34bf5a):
+
+- The grade loads the SLVT cells (LEF, SS and FF Liberty, fillers) but bars
+  them everywhere except in setup repair after the tree and on global
+  routes. Repair then swaps SLVT cells onto failing paths only.
+- The ECO stage first takes each functional endpoint under 0 ps at SS and
+  steps every delay cell on its path (HB4 to HB3 to HB2 to HB1 to BUFx2) down
+  one size at a time while every hold path through that cell keeps the ECO
+  hold margin of 5 ps at FF. A port buffer that hold repair had made a delay
+  cell is stepped down alike. The cells are legalized and their nets routed
+  again with the hold cells of the ECO.
+
+.. code-block:: text
+
+   ECO func: 13 setup endpoints below 0 ps at SS
+   ECO func u_ring.stage_data[4][0]$_DFF_P_/SI setup -30.2 -> 6.1 ps: input1202 HB3xp67 -> HB2xp67, HB2xp67 -> HB1xp67
+   ECO func u_router.g_port[1].u_port.rd_data_q[203]$_DFF_P_/D setup -37.2 -> 27.8 ps: input383 HB1xp67 -> BUFx2
+   ECO func u_tracker.handover_to[3]$_DFFE_PP_/D setup -8.3 -> -8.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A
+     - run B
+   * - setup WNS, func SS
+     - -96.9
+     - -8.3
+   * - setup TNS
+     - -545.2
+     - -22.3
+   * - failing endpoints under 0 ps
+     - 45
+     - 5
+   * - path delay (crossings, resets)
+     - -30.3
+     - +6.2
+   * - hold, func FF
+     - +7.4
+     - +8.0
+   * - SLVT cells
+     - 0
+     - 7,577 (5.63%)
+   * - insertion SS / FF, skew SS / FF
+     - 373.6 / 251.0, 56.2 / 40.6
+     - 372.7 / 249.9, 56.6 / 40.9
+
+What was left failing in run B is logic depth in the tracker: slot_waiting
+into handover_to at -8.3 ps (four endpoints, 14 cells), and handover_to into
+a lane macro at -0.1 ps. The whole flow from synthesis to GDS took 2 minutes
+15 seconds at 8 threads.
+
+The same flow run for vet_engine (851 ps) gave hand-off views whose netlist,
+LEF, slow Liberty, SPEF and both SDC files have the SHA-256 of release 1.1
+(26cea4cb, b54fa9ec, 2fc2ee5f, d42a31ab, f9d89848 and f42b01da), so the
+functional SDC that now takes its period from the grade comes out as
+release 1.0's, and the new flow steps change nothing at 851 ps.
