@@ -21,8 +21,9 @@ proc hold_misses {} {
 }
 
 proc worst_hold {name} {
-  set path [find_timing_paths -path_delay min -scenes fast -to [endpoint_object $name] -group_path_count 1 -endpoint_path_count 1]
-  return [get_property $path slack]
+  set paths [find_timing_paths -path_delay min -scenes fast -to [endpoint_object $name] -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack]
+  return [get_property [lindex $paths 0] slack]
 }
 
 # Sign-off read a port path into rd_data_q 1.4 ps shorter than the router's
@@ -82,12 +83,12 @@ proc mend_hold {mode} {
 # is stepped down alike.
 proc worst_through {cell check} {
   set scene [dict get {max slow min fast} $check]
-  set path [find_timing_paths -path_delay $check -scenes $scene -through [get_pins [get_full_name $cell]/Y] \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {$path eq ""} {
+  set paths [find_timing_paths -path_delay $check -scenes $scene -through [get_pins [get_full_name $cell]/Y] \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {$paths eq ""} {
     return 1e9
   }
-  return [get_property $path slack]
+  return [get_property [lindex $paths 0] slack]
 }
 
 proc trim_setup {} {
@@ -123,8 +124,8 @@ proc trim_setup {} {
         }
       }
     }
-    set after [get_property [find_timing_paths -path_delay max -scenes slow -to [endpoint_object $name] \
-      -group_path_count 1 -endpoint_path_count 1] slack]
+    set after [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to [endpoint_object $name] \
+      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0] slack]
     puts [format "ECO func %s setup %.1f -> %.1f ps: %s" $name $before $after [join $changes {, }]]
   }
 }
