@@ -285,3 +285,66 @@ Murphi models cover only what ``doc/spec.rst`` says they keep.
        the right word. A copy of the RTL whose fetch queue swaps a blocked
        head with the entry behind it fails this run on both groups (the
        other three ports sent two commands each during the 300 cycles).
+
+Speed grade vet_engine_1300
+---------------------------
+
+The plan for the 1.3 GHz grade (the same block with clk_core at 769 ps) was
+reviewed from the statement of work, the plan with its section on the grade,
+the draft limits of the grade and the constraints and records of the 851 ps
+grade, hunting faults against the budgets, at the limits and at mode
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The draft limits set the outside port delays at 40% and 50% of the
+       shorter period (308 and 385 ps), below the statement of work's 340
+       and 425 ps. The channel figure is the distance to the schedulers,
+       which does not shrink with the clock.
+     - serious
+     - The grade keeps 340 and 425 ps. Inside the block rsp_ready then has
+       404 ps (769 - 340 - 25) and a channel output 319 ps.
+     - ``signoff/vet_engine_1300.limits.toml`` and the functional SDC, held by
+       sign-off's sdc check in the early run of every CI landing; slack of
+       the port paths in the layout checks of the grade
+       (``runs/grade_1300_closure.rst``).
+   * - G2
+     - An added flop stage breaks the cycle counts that the interface states
+       and the bench checks (copy read 10 edges after the probe fill, probe
+       11 edges after the table fill, wake in 2 cycles, hit latency 8 of 9),
+       for both grades.
+     - serious
+     - Paths are fixed inside their stage, by placement or by cell choice. A
+       path that needs a new stage is recorded, since that changes the
+       interface of both grades. rsp_ready takes no flop: the response queue
+       forms its next state for both values of rsp_ready, which selects it.
+     - The bench on the RTL at 769 ps and at 851 ps (12 runs each, hit
+       latency 8 cycles, migration edge counts), and on both netlists in the
+       gate-level runs of each grade's whole sign-off run.
+   * - G3
+     - The deficits were stated as 40 to 85 ps. The period drops by 82 ps, so
+       every path with less than 82 ps of slack at 851 ps fails: rsp_ready
+       about -34.8 ps, and the router's worst paths -42.7, -25.7 and
+       -25.3 ps.
+     - minor
+     - Restated. The work was sized from the slack histogram of the first
+       placement at 769 ps.
+     - First placement at 769 ps with the flow of release 1.0: histogram and
+       classes in ``runs/grade_1300_closure.rst``.
+   * - G4
+     - The plan said that the bench's round trips cover the longer channel.
+       The 85.1 ns channel of the 851 ps grade is about 111 cycles at
+       769 ps, which no run uses, and only the 400-cycle run bounds it.
+     - minor, open
+     - Restated. The bench is the same for both grades and cannot add a run
+       while the grade is closed, so the gap stays listed.
+     - Workload and round-trip runs at 769 ps as they stand (100 to 107 and
+       400 cycles). The 111-cycle round trip is not run.
