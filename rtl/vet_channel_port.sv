@@ -174,6 +174,8 @@ module vet_channel_port
   logic [1:0]              wb_ready_by;
   logic [1:0]              fetch_ready_by;
   logic [1:0]              credits_out_by;
+  logic [1:0]              cmd_some_by;
+  logic [1:0]              write_room_by;
 
   assign queue_count_after_takes = queue_count
                                  + QUEUE_COUNT_W'(wb_take)
@@ -194,6 +196,8 @@ module vet_channel_port
                             <= QUEUE_COUNT_W'(QUEUE_DEPTH - 2);
       credits_out_by[taken] = (cmd_credits_by[taken] != CMD_CREDIT_W'(CMD_CREDITS))
                             | (wr_credits_by[taken] != WR_CREDIT_W'(WR_BEAT_CREDITS));
+      cmd_some_by[taken] = cmd_credits_by[taken] != '0;
+      write_room_by[taken] = (wr_credits_by[taken] >= WR_CREDIT_W'(2)) & ~beat1_pending_by[taken];
     end
   end
 
@@ -213,7 +217,7 @@ module vet_channel_port
                   + QUEUE_PTR_W'(wb_take)
                   + QUEUE_PTR_W'(tfetch_take)
                   + QUEUE_PTR_W'(fetch_take);
-      queue_count <= queue_count_by[issue];
+      queue_count <= issue ? queue_count_by[1] : queue_count_by[0];
       queue_some <= issue ? (queue_count_by[1] != '0) : (queue_some | takes_any);
     end
   end
@@ -227,8 +231,8 @@ module vet_channel_port
       fetch_ready <= 1'b0;
       staging_busy <= 1'b0;
     end else begin
-      wb_ready <= wb_ready_by[issue];
-      fetch_ready <= fetch_ready_by[issue];
+      wb_ready <= issue ? wb_ready_by[1] : wb_ready_by[0];
+      fetch_ready <= issue ? fetch_ready_by[1] : fetch_ready_by[0];
       staging_busy <= staging_busy_next;
     end
   end
@@ -257,8 +261,8 @@ module vet_channel_port
       beat1_pending <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
-      beat1_pending <= beat1_pending_by[issue];
-      wr_valid <= wr_valid_by[issue];
+      beat1_pending <= issue ? beat1_pending_by[1] : beat1_pending_by[0];
+      wr_valid <= issue ? wr_valid_by[1] : wr_valid_by[0];
     end
   end
 
@@ -279,10 +283,10 @@ module vet_channel_port
       cmd_credit_some <= 1'b1;
       write_room <= 1'b1;
     end else begin
-      cmd_credits <= cmd_credits_by[issue];
-      wr_credits <= wr_credits_by[issue];
-      cmd_credit_some <= cmd_credits_by[issue] != '0;
-      write_room <= (wr_credits_by[issue] >= WR_CREDIT_W'(2)) & ~beat1_pending_by[issue];
+      cmd_credits <= issue ? cmd_credits_by[1] : cmd_credits_by[0];
+      wr_credits <= issue ? wr_credits_by[1] : wr_credits_by[0];
+      cmd_credit_some <= issue ? cmd_some_by[1] : cmd_some_by[0];
+      write_room <= issue ? write_room_by[1] : write_room_by[0];
     end
   end
 
@@ -431,7 +435,7 @@ module vet_channel_port
       credits_out <= 1'b0;
       reads_expected <= 1'b0;
     end else begin
-      credits_out <= credits_out_by[issue];
+      credits_out <= issue ? credits_out_by[1] : credits_out_by[0];
       reads_expected <= expected_beats_next != '0;
     end
   end

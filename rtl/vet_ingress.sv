@@ -94,8 +94,8 @@ module vet_ingress
   end
 
   always_ff @(posedge clk) begin
-    head_ptr <= head_next[hit];
-    issue_ptr <= issue_next[hit];
+    head_ptr <= hit ? head_next[1] : head_next[0];
+    issue_ptr <= hit ? issue_next[1] : issue_next[0];
   end
 
   always_ff @(posedge clk) begin
@@ -141,7 +141,7 @@ module vet_ingress
   end
 
   always_ff @(posedge clk_free) begin
-    req_ready <= ready_next[hit];
+    req_ready <= hit ? ready_next[1] : ready_next[0];
   end
 
   always_ff @(posedge clk_free) begin

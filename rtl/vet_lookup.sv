@@ -162,6 +162,11 @@ module vet_lookup
   logic [9:0]             lru_deferred_index;
   logic                   lru_deferred_way;
 
+  logic                   hit;                 // E2 tag compare, late in the cycle
+  logic [1:0]             outcome_issue;       // indexed by the value of hit
+  logic [1:0]             outcome_dequeue;
+  logic [1:0]             outcome_squash;
+
   // INGRESS (E0)
   logic              issue_valid;
   logic [DPN_W-1:0]  issue_dpn;
@@ -209,7 +214,6 @@ module vet_lookup
   logic                 advance;
   logic                 e2_hold;
   logic                 e1_move;
-  logic                 hit;
   logic                 hit_way;
   logic [1:0][GROUP_W+CPN_W-1:0] way_target;
   logic [1:0]           tag_match;
@@ -225,9 +229,6 @@ module vet_lookup
   logic                 prefetch_write;
   logic                 prefetch_trigger;
   logic [1:0]      outcome_send;
-  logic [1:0]      outcome_dequeue;
-  logic [1:0]      outcome_squash;
-  logic [1:0]      outcome_issue;
   logic [1:0]      outcome_trigger;
   logic [1:0]      outcome_e1_valid;
   logic [1:0]      outcome_e1_probe;
@@ -253,8 +254,8 @@ module vet_lookup
 
   // STAGE E1
   always_ff @(posedge clk) begin
-    e1_valid <= outcome_e1_valid[hit];
-    e1_probe <= outcome_e1_probe[hit];
+    e1_valid <= hit ? outcome_e1_valid[1] : outcome_e1_valid[0];
+    e1_probe <= hit ? outcome_e1_probe[1] : outcome_e1_probe[0];
   end
 
   // The slot flag is loaded whenever E1 frees, so the late squash stays off
@@ -287,8 +288,8 @@ module vet_lookup
 
   // STAGE E2
   always_ff @(posedge clk) begin
-    e2_valid <= outcome_e2_valid[hit];
-    e2_probe <= outcome_e2_probe[hit];
+    e2_valid <= hit ? outcome_e2_valid[1] : outcome_e2_valid[0];
+    e2_probe <= hit ? outcome_e2_probe[1] : outcome_e2_probe[0];
   end
 
   always_ff @(posedge clk) begin
@@ -544,7 +545,7 @@ module vet_lookup
       | (prefetch_state == PREFETCH_WRITE) | (prefetch_state == PREFETCH_INSTALL);
 
   always_ff @(posedge clk) begin
-    demand_state <= outcome_demand_state[hit];
+    demand_state <= hit ? outcome_demand_state[1] : outcome_demand_state[0];
   end
 
   // The page is taken in every idle cycle, which keeps the compare off its
@@ -565,8 +566,8 @@ module vet_lookup
   // the LRU way the probe read. It falls back to the full install when the
   // set has changed since the probe, or when a miss or lock stall holds E1.
   always_ff @(posedge clk) begin
-    prefetch_state <= outcome_prefetch_state[hit];
-    prefetch_dpn_valid <= outcome_prefetch_dpn_valid[hit];
+    prefetch_state <= hit ? outcome_prefetch_state[1] : outcome_prefetch_state[0];
+    prefetch_dpn_valid <= hit ? outcome_prefetch_dpn_valid[1] : outcome_prefetch_dpn_valid[0];
   end
 
   always_ff @(posedge clk) begin
@@ -582,7 +583,7 @@ module vet_lookup
   end
 
   always_ff @(posedge clk) begin
-    prefetch_fresh <= outcome_prefetch_fresh[hit];
+    prefetch_fresh <= hit ? outcome_prefetch_fresh[1] : outcome_prefetch_fresh[0];
   end
 
   // UNMAPPED PAGE
@@ -839,9 +840,9 @@ module vet_lookup
     end
   end
 
-  assign e2_send = outcome_send[hit];
-  assign dequeue = outcome_dequeue[hit];
-  assign prefetch_trigger = outcome_trigger[hit];
+  assign e2_send = hit ? outcome_send[1] : outcome_send[0];
+  assign dequeue = hit ? outcome_dequeue[1] : outcome_dequeue[0];
+  assign prefetch_trigger = hit ? outcome_trigger[1] : outcome_trigger[0];
 
   // SEQUENCER PROBE
   assign lk_sq_probe_ready = probe_state == PROBE_IDLE;
