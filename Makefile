@@ -307,4 +307,5 @@ endef
 check:
 	$(call run_steps,$(CHECK_STEPS))
 
+include tests/mutants/mutants.mk
 include flow/signoff.mk
