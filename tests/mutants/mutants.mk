@@ -1,7 +1,12 @@
-# MUTANT PROOFS
-# These targets are not in make check. Each patch of tests/cases/ is applied to
-# a copy of rtl/ and sim/ in the build folder.
+# MUTANT PROOFS AND OUTPUT HASH PROBE
+# These targets are not in make check. The proofs take under a minute, but the
+# probe builds the bench at least twice (about 5 minutes each on a shared
+# machine) and runs it over a hundred times. Each patch of tests/cases/ is
+# applied to a copy of rtl/ and sim/ in the build folder.
 MUTANTS_DIR := $(BUILD_DIR)/mutants
+BENCH_FILES = $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"])))
+
+copy_design = rm -rf $(1) && mkdir -p $(1) && cp -r rtl sim $(1)/ && patch -s -d $(1) -p1 < $(2)
 
 # PROOFS BY K-INDUCTION
 # Each entry is the mutant, its patch and the proof job. sby exits 0 on a proof
@@ -47,3 +52,79 @@ mutant-proofs-cases:
 	  echo "caught: $$case"; \
 	done
 
+# OUTPUT HASH PROBE
+# The bench is built with a probe bound to the top's ports, which folds every
+# output into a hash in every cycle, and each design runs the runs of
+# $(DESIGN_JSON) from all ones with seed 1. Sign-off's mutated RTL selects one
+# mutant by plusarg, and make check-function leaves it in its output folder.
+# Its survivors are compared with the same flattened RTL without a mutant, which
+# is not cycle for cycle the RTL (runs/mutants.rst, attempt 7). Survivors in
+# OUTPUT_HASH_SAME must give equal hashes in every run, and those in
+# OUTPUT_HASH_TIMING must differ somewhere, with the first changes listed.
+OUTPUT_HASH_DIR := $(MUTANTS_DIR)/output_hash
+MUTATED_RTL ?= $(SIGNOFF_OUT)/function/mutants/mutated.v
+OUTPUT_HASH_SAME ?= 0 1 13 17 21 28
+OUTPUT_HASH_TIMING ?= 16
+OUTPUT_HASH_CASES := $(wildcard tests/cases/output_hash_*.patch)
+OUTPUT_HASH := python3 tests/mutants/output_hash.py
+
+# The flattened mutated RTL carries its own modules, so only the models are added
+HASH_BENCH_BUILD = verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique \
+  --top-module vet_tb $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) tests/mutants/vet_output_hash.sv -Mdir
+
+$(OUTPUT_HASH_DIR)/reference/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) \
+    tests/mutants/vet_output_hash.sv | $(DESIGN_JSON)
+	@mkdir -p $(OUTPUT_HASH_DIR)/reference
+	$(HASH_BENCH_BUILD) $(@D) $(RTL_FILES) > $(OUTPUT_HASH_DIR)/reference/build.log 2>&1 \
+	  || { tail -n 20 $(OUTPUT_HASH_DIR)/reference/build.log; exit 1; }
+
+$(OUTPUT_HASH_DIR)/mutated/obj/Vvet_tb: $(MUTATED_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) \
+    tests/mutants/vet_output_hash.sv | $(DESIGN_JSON)
+	@mkdir -p $(OUTPUT_HASH_DIR)/mutated
+	$(HASH_BENCH_BUILD) $(@D) $(MUTATED_RTL) > $(OUTPUT_HASH_DIR)/mutated/build.log 2>&1 \
+	  || { tail -n 20 $(OUTPUT_HASH_DIR)/mutated/build.log; exit 1; }
+
+$(MUTATED_RTL):
+	@echo "no mutated RTL at $@: run make check-function, or give MUTATED_RTL"; exit 1
+
+.PHONY: output-hash output-hash-reference output-hash-cases
+
+$(OUTPUT_HASH_DIR)/reference/runs/hashes.json: $(OUTPUT_HASH_DIR)/reference/obj/Vvet_tb
+	$(OUTPUT_HASH) run --design $(DESIGN_JSON) --bench $< --out $(@D) --trace
+
+output-hash-reference: $(OUTPUT_HASH_DIR)/reference/runs/hashes.json
+
+# The flattened RTL without a mutant is listed against the RTL and not judged
+output-hash: output-hash-reference $(OUTPUT_HASH_DIR)/mutated/obj/Vvet_tb
+	@status=0; \
+	for mutant in none $(OUTPUT_HASH_SAME) $(OUTPUT_HASH_TIMING); do \
+	  out=$(OUTPUT_HASH_DIR)/mutated/$$mutant; select=""; \
+	  test $$mutant = none || select="--plusarg +signoff_mutant=$$mutant"; \
+	  $(OUTPUT_HASH) run --design $(DESIGN_JSON) --bench $(OUTPUT_HASH_DIR)/mutated/obj/Vvet_tb --out $$out \
+	    --trace $$select > $$out.log 2>&1 || { cat $$out.log; exit 1; }; \
+	done; \
+	echo "=== flattened RTL without a mutant against the RTL"; \
+	$(OUTPUT_HASH) compare $(OUTPUT_HASH_DIR)/reference/runs $(OUTPUT_HASH_DIR)/mutated/none --changes 1; \
+	for mutant in $(OUTPUT_HASH_SAME); do \
+	  echo "=== mutant $$mutant"; \
+	  $(OUTPUT_HASH) compare $(OUTPUT_HASH_DIR)/mutated/none $(OUTPUT_HASH_DIR)/mutated/$$mutant || status=1; \
+	done; \
+	for mutant in $(OUTPUT_HASH_TIMING); do \
+	  echo "=== mutant $$mutant"; \
+	  $(OUTPUT_HASH) compare $(OUTPUT_HASH_DIR)/mutated/none $(OUTPUT_HASH_DIR)/mutated/$$mutant --changes 1 --expect-differ \
+	    || status=1; \
+	done; exit $$status
+
+# A design copy that changes an output must give other hashes
+output-hash-cases: output-hash-reference
+	@test -n "$(OUTPUT_HASH_CASES)" || { echo "no cases for the output hash"; exit 1; }
+	@for case in $(OUTPUT_HASH_CASES); do \
+	  name=$$(basename $$case .patch); copy=$(OUTPUT_HASH_DIR)/$$name; \
+	  $(call copy_design,$$copy,$$case) || exit 1; \
+	  $(HASH_BENCH_BUILD) $$copy/obj $(addprefix $$copy/,$(RTL_FILES)) > $$copy/build.log 2>&1 \
+	    || { tail -n 20 $$copy/build.log; exit 1; }; \
+	  $(OUTPUT_HASH) run --design $(DESIGN_JSON) --bench $$copy/obj/Vvet_tb --out $$copy/runs --trace \
+	    > $$copy/runs.log 2>&1 || { cat $$copy/runs.log; exit 1; }; \
+	  if $(OUTPUT_HASH) compare $(OUTPUT_HASH_DIR)/reference/runs $$copy/runs --expect-differ; then \
+	    echo "caught: $$case"; else echo "FAIL: $$case gave the release's hashes"; exit 1; fi; \
+	done
