@@ -1,12 +1,16 @@
-# MUTANT PROOFS AND OUTPUT HASH PROBE
+# MUTANT PROOFS, OUTPUT HASH PROBE AND FAULTY RTL COPIES
 # These targets are not in make check. The proofs take under a minute, but the
-# probe builds the bench at least twice (about 5 minutes each on a shared
-# machine) and runs it over a hundred times. Each patch of tests/cases/ is
-# applied to a copy of rtl/ and sim/ in the build folder.
+# probe builds the bench at least twice and runs it over a hundred times, and
+# each faulty copy is a bench build of its own (about 5 minutes each on a shared
+# machine). Each patch of tests/cases/ is applied to a copy of rtl/ and sim/ in
+# the build folder.
 MUTANTS_DIR := $(BUILD_DIR)/mutants
 BENCH_FILES = $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"])))
 
 copy_design = rm -rf $(1) && mkdir -p $(1) && cp -r rtl sim $(1)/ && patch -s -d $(1) -p1 < $(2)
+
+# A run passes as in make sim: its last bench line is BENCH PASS and no BENCH FAIL
+bench_passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
 
 # PROOFS BY K-INDUCTION
 # Each entry is the mutant, its patch and the proof job. sby exits 0 on a proof
@@ -128,3 +132,34 @@ output-hash-cases: output-hash-reference
 	  if $(OUTPUT_HASH) compare $(OUTPUT_HASH_DIR)/reference/runs $$copy/runs --expect-differ; then \
 	    echo "caught: $$case"; else echo "FAIL: $$case gave the release's hashes"; exit 1; fi; \
 	done
+
+# FAULTY RTL COPIES FOR THE BENCH
+# Each line of tests/mutants/bench_faults.txt names a patch, the bench test that
+# must fail on it and the start of the error text that the test must print. The
+# copy is built as make sim builds the bench, and again only when the patch, the
+# RTL or the bench changes. The test must pass on the release.
+BENCH_FAULTS := tests/mutants/bench_faults.txt
+BENCH_FAULTS_DIR := $(MUTANTS_DIR)/bench_faults
+
+.PHONY: bench-fault-cases
+bench-fault-cases: $(SIM_DIR)/obj/Vvet_tb
+	@period=$$($(call BENCH_QUERY,d["clocks"][0]["period_ns"])); mkdir -p $(BENCH_FAULTS_DIR); \
+	test -s $(BENCH_FAULTS) || { echo "no cases in $(BENCH_FAULTS)"; exit 1; }; \
+	while read -r patch test expected; do \
+	  name=$$(basename $$patch .patch); copy=$(BENCH_FAULTS_DIR)/$$name; release=$(BENCH_FAULTS_DIR)/release_$$test.log; \
+	  $(SIM_DIR)/obj/Vvet_tb +test=$$test +period_ns=$$period > $$release 2>&1 < /dev/null; \
+	  $(call bench_passed,$$release) || { echo "FAIL: $$test fails on the release (see $$release)"; exit 1; }; \
+	  stamp=$$(cat tests/cases/$$patch $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) | sha256sum); \
+	  if [ ! -x $$copy/obj/Vvet_tb ] || [ "$$(cat $$copy/stamp 2>/dev/null)" != "$$stamp" ]; then \
+	    $(call copy_design,$$copy,tests/cases/$$patch) || exit 1; \
+	    verilator --binary --timing -j 4 -Wno-fatal --top-module vet_tb -Mdir $$copy/obj \
+	      $(addprefix $$copy/,$(RTL_FILES)) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) \
+	      > $$copy/build.log 2>&1 < /dev/null || { tail -n 20 $$copy/build.log; exit 1; }; \
+	    echo "$$stamp" > $$copy/stamp; \
+	  fi; \
+	  $$copy/obj/Vvet_tb +test=$$test +period_ns=$$period > $$copy/$$test.log 2>&1 < /dev/null; \
+	  if $(call bench_passed,$$copy/$$test.log); then echo "FAIL: $$patch passed $$test"; exit 1; fi; \
+	  line=$$(grep -m 1 -F "$$expected" $$copy/$$test.log); \
+	  test -n "$$line" || { echo "FAIL: $$patch failed $$test without '$$expected'"; grep -m 3 ERROR $$copy/$$test.log; exit 1; }; \
+	  echo "caught: $$patch by $$test"; echo "  $$line"; \
+	done < $(BENCH_FAULTS)
