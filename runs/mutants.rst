@@ -74,7 +74,8 @@ Attempts
    port 1), because the control region then runs on the buffer region's
    idle count. The interface gives the sequencer's edge counts on an idle
    engine only, where mutant 16 changes nothing, so no port test can hold
-   it without new behaviour in the specification.
+   it without new behaviour in the specification. The probe is now
+   ``make output-hash`` (`Output hash probe`_).
 8. The interface document did not say that the datapath regions take the
    control region's wake (a ring command waiting for the core, or the ring
    reset synchronized into clk_core), which the RTL does. It now says so
@@ -92,6 +93,12 @@ Attempts
    without their reset term). The exact check against the region terms,
    which no netlist keeps, stays in ``make sim-gates``
    (``tb/vet_tb_gate_terms.sv``).
+
+10. ``patience`` in ``signoff/vet_engine.toml`` was raised from 3 to 10 for
+    one ``signoff run signoff/vet_engine.toml --only mutants -j 4`` on the
+    RTL of release 1.1, to see whether sign-off then finishes its proofs of
+    1 and 28 and its set-aside analysis of 21 (`Attempt 10`_). It changed
+    no verdict, so both configurations keep patience 3.
 
 Each check of attempts 1 to 4 was seen to fail on the mutant it targets, by
 repeating that mutant's run (``mutants/runs/NUMBER.log.cmd``): "control
@@ -190,6 +197,117 @@ No.    Module              What it changes
 
 None of the five changes a rule of the interface document, so none got a
 test.
+
+Attempt 10
+----------
+
+The run took 704 s (2026-12-25, 12:18 to 12:30 UTC). Sign-off refuses
+``--release`` together with ``--only`` ("SIGNOFF ERROR: a release runs every
+check: drop --only"), so it was an ordinary run, in which the extra bench
+counts as well. Its notes give the main bench alone as before.
+
+=====  ========================  ===========================================
+No.    release run, patience 3   attempt 10, patience 10, both benches
+=====  ========================  ===========================================
+0      survived                  caught (``misses,lru_sweep``)
+1      survived                  survived
+13     survived                  survived
+16     survived                  caught (``idle_gates,repeat_deep``)
+17     survived                  caught (``idle_gates,repeat_deep``)
+21     survived                  caught (``latency``)
+28     survived                  survived
+99     survived                  survived
+102    survived                  survived
+=====  ========================  ===========================================
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 704 s
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Over all modules the run caught 27 of 30 (90%, bar 85%), and 18 of 20 in
+control logic (bar 70%). The main bench alone caught 23 of 30 and 18 of 20,
+the figures of the release run.
+
+The patience changed no limit of the mutant check. In both runs every
+equivalence proof ran under a CPU limit of 20 s and every set-aside analysis
+under 35 s (``mutants/proofs/*.log.cmd``), and every bench run under 11 s.
+The proofs of 1, 13, 28, 99 and 102 and their set-aside analyses ended at
+the limit without a line of output, in both runs. Mutant 21 was caught by
+the extra bench in attempt 10, so its analysis did not run. In the release
+run it ended in 0.17 s with a decision, not a time-out::
+
+   Output 0 of miter "spread" was asserted in frame 0.  Time =     0.17 sec
+
+so sign-off found that 21 changes more than it sets aside. Patience 10
+therefore gained nothing, and ``signoff/vet_engine.toml`` and
+``signoff/vet_engine_1300.toml`` keep patience 3.
+
+Had sign-off proved 1 and 28, each would have been replaced by a new draw.
+With 0, 13, 16, 17 and 21 still surviving, the main bench could then catch
+at most 25 of 30, below the bar of 26, so the miss is the bench's and not
+only the command's.
+
+Survivors in mutants.csv
+------------------------
+
+``mutants/mutants.csv`` of the release run of release 1.1 (the draw that
+sign-off binds, seed default) has the columns number, draw, verdict, run and
+change. It gives no reason for a verdict. For each mutant that was not
+caught, its verdict and change read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 10 76
+
+   * - No.
+     - draw
+     - verdict
+     - change
+   * - 0
+     - all
+     - survived
+     - rtl/vet_remap_cache.sv:83: 'sweep_row == REMAP_SET_W'(set)' stuck at 0 in 'sweep && sweep_row == REMAP_SET_W'(set)', in the logic of u_lookup.u_remap_cache.lru
+   * - 1
+     - all
+     - survived
+     - rtl/vet_lookup.sv:413: u_router.g_port[0].u_port.reset stuck at 0 in 'reset | sweep_start', in the logic of u_lookup.lru_deferred
+   * - 13
+     - all
+     - survived
+     - rtl/vet_response_queue.sv:71: u_router.g_port[0].u_port.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of u_lookup.u_response_queue.fill_count
+   * - 16
+     - all
+     - survived
+     - rtl/vet_clocking.sv:76: bit 0 of a constant inverted in 'idle_count[r]', in the logic of u_clocking.idle_count (Yosys's $memrd_v2, pin ADDR, bit 0 of 2)
+   * - 17
+     - all
+     - survived
+     - rtl/vet_engine.sv:549: u_control.ct_wake stuck at 0 in 'lk_wake | ct_wake', in the logic of datapath_wake
+   * - 21
+     - all
+     - survived
+     - rtl/vet_tracker.sv:915: u_tracker.wb_go stuck at 1 in 'wb_go | (e5_read_lane & (e5_word == 3'(lane)))', in the logic of u_tracker.lb_rd_en
+   * - 26
+     - all
+     - equivalent
+     - rtl/vet_tracker.sv:733: u_tracker.wbd_addr[3] stuck at 1 in 'if (wb_go) begin', in the logic of u_tracker.wbd_addr (Yosys's $mux, pin A, bit 3 of 40)
+   * - 28
+     - all
+     - survived
+     - rtl/vet_tracker.sv:993: bit 0 of a constant inverted in 'if (reset) begin', in the logic of u_tracker.slot_next_valid
+   * - 99
+     - control
+     - survived
+     - rtl/vet_migrate.sv:95: u_control.u_migrate.probe_done stuck at 1 as the condition of 'if (probe_done) begin', in the logic of u_control.u_migrate.old_cpn
+   * - 102
+     - control
+     - survived
+     - rtl/vet_tracker.sv:576: u_tracker.srv_pick_valid stuck at 1 in '~srv_pick_valid', in the logic of u_tracker.srv_pick_oh
+
+Every other line has the verdict caught. The reasons in `Survivors`_ and
+`Why 1, 13, 17 and 28 survive`_ are ours, not the file's.
 
 Survivors
 ---------
@@ -291,6 +409,18 @@ same check from one reset edge fails at step 1, as it should. A first
 attempt with the submodules and macros left in did not finish in 10
 minutes. The sweep part rests on the RTL text and on the LRU run.
 
+The proof is now ``make mutant-proofs``: ``tests/cases/mutant_1_lru_deferred.patch``
+applied to a copy of rtl/ in the build folder, and the job
+``tests/mutants/lookup_lru.sby``, which cuts the ingress, remap cache,
+table fetch and response queue and binds the check
+``tests/mutants/lookup_lru_check.sv`` into the lookup. It passed in about
+1 s on 2026-12-25. ``make mutant-proofs-cases`` runs the same job with the
+check taken from the first reset edge
+(``tests/cases/mutant_1_one_reset_edge.patch``), and the prover finds the
+difference::
+
+   summary:   failed assertion vet_lookup._witness_.check_450 at lookup_lru_check.sv:27.7-27.52 step 1
+
 *28.* slot_next_valid is read only in slot_open, where it is masked by
 slot_valid. slot_valid is set only by an allocation, which clears
 slot_next_valid in the same edge, and a chain behind a slot sets it in
@@ -304,6 +434,19 @@ outputs. A shadow flop per slot follows the release's slot_next_valid, and
 the proof shows, after the first reset, that the two agree wherever
 slot_valid is 1 and that slot_open equals the release's slot_open. The
 same check without the slot_valid guard fails at step 1.
+
+This proof is the second job of ``make mutant-proofs``
+(``tests/cases/mutant_28_next_valid.patch``,
+``tests/mutants/tracker_next_valid.sby`` and its check). The shadow flops
+sit in the bound check and take the allocation and chain terms from the
+tracker's own signals. It passed in 21 s on 2026-12-25. The case without
+the guard (``tests/cases/mutant_28_unguarded.patch``) fails::
+
+   summary:   failed assertion vet_tracker._witness_.check_12932 at tracker_next_valid_check.sv:48.7-48.61 step 1
+
+Both jobs run smtbmc with z3, and an undecided proof or a time-out (300 s
+and 900 s) fails the target. Neither target is in ``make check``, although
+both take under a minute.
 
 *17.* ct_wake is pending | ring_in_reset. pending is also in ct_busy and
 through it in the datapath busy term, so the mutant loses only the wake of
@@ -327,6 +470,60 @@ lookup's flop only, so the release's 117 edges were outside the rules
 written there. The document now states the RTL's wake (attempt 8), and the
 ring reset at the end of ``idle_gates`` fails mutant 17 in the extra bench.
 No port sees it, so the main bench still does not.
+
+Output hash probe
+-----------------
+
+The probe of attempt 7 is ``make output-hash``. A probe module
+(``tests/mutants/vet_output_hash.sv``) is bound to the top's ports and folds
+each output group, valid or not, into a 64-bit hash at every clk_core edge
+(the ring port at every clk_ring edge), from the fourth edge of each
+domain's first reset. ``tests/mutants/output_hash.py`` runs the twelve runs
+of ``design.json`` from all ones with seed 1 and compares two designs run by
+run, listing the first changes of each group that differs. The bench in tb/
+is built unchanged.
+
+We ran it on 2026-12-25 with the bench as of commit bfb4a1a, on sign-off's
+mutated RTL of the release 1.1 run (the same file as attempt 10 wrote). That
+flattened RTL without a mutant is not cycle for cycle the RTL in the
+simulator. Against the RTL it differs in all twelve runs, because the
+command data pins of port 0, whose flops have no reset, start at 0 instead
+of all ones until the port's first command. In four runs read-credit pulses
+and later commands also move by one to five cycles, and in ``migration`` a
+ring answer differs (ring cycle 2236, 113 against 114). We did not find the
+cause and left it. The survivors are therefore compared with the flattened
+RTL without a mutant:
+
+=====  ============  ===================================  ================
+No.    runs differ   records                              matched
+=====  ============  ===================================  ================
+0      0 of 12       no output changes                    yes
+1      0 of 12       no output changes                    yes
+13     0 of 12       no output changes                    yes
+17     0 of 12       no output changes                    yes
+21     0 of 12       no output changes                    yes
+28     0 of 12       no output changes                    yes
+16     4 of 12       probe command and read credits only  in part
+=====  ============  ===================================  ================
+
+For 16 the probe command of ``migration`` (id 66, port 1) moves from cycle
+4719 to 4718, as attempt 7 found. The other changes are wider than the
+record says. In ``migration`` the ring answer at ring cycle 576 comes one
+clk_ring cycle early, and write beats, responses and req_ready move on every
+port, and the run ends after 68,442 cycles instead of 68,455, so the hash
+of every group differs. ``misses,lru_sweep`` (req_ready one cycle early at
+cycle 5315), ``core_reset,ring_reset,migration_reset,response_reset`` (a
+port 0 command one cycle early at cycle 35751) and ``resets`` (a response
+one cycle late at cycle 49589) differ as well. Every change is in timing,
+and the bench passes all twelve runs on 16. Whether the interface leaves all of it free was not
+reviewed against the interface document.
+
+``make output-hash-cases`` builds a copy of the RTL whose read credit leaves
+one cycle late (``tests/cases/output_hash_read_credit_late.patch``). Its
+hashes differ from the RTL's in 12 of 12 runs, and the bench passes all
+twelve runs on it, which shows what the probe sees and the bench does not.
+Neither target is in ``make check``: the probe builds the bench twice (about
+5 and 6 minutes on a shared machine) and runs it 108 times.
 
 Run time
 --------
