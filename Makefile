@@ -329,4 +329,5 @@ check-851 check-1300:
 check-steps:
 	$(call run_steps,$(CHECK_STEPS))
 
+include tests/mutants/mutants.mk
 include flow/signoff.mk
