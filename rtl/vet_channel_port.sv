@@ -36,8 +36,7 @@ module vet_channel_port
   output logic                 wb_ready,
 
   // READ FIFO HEAD
-  output logic                 head_fill,      // a beat for a tracker slot id
-  output logic                 head_table,     // a beat for a table id
+  output logic                 head_valid,
   output logic [ID_W-1:0]      head_id,
   output logic                 head_beat,
   output logic [BEAT_W-1:0]    head_data,
@@ -87,6 +86,7 @@ module vet_channel_port
   logic [QUEUE_PTR_W-1:0]   queue_head;
   logic [QUEUE_PTR_W-1:0]   queue_tail;
   logic [QUEUE_COUNT_W-1:0] queue_count;
+  logic [QUEUE_COUNT_W-1:0] queue_count_next;
   logic [ENTRY_W-1:0]       wb_entry;
   logic [ENTRY_W-1:0]       tfetch_entry;
   logic [ENTRY_W-1:0]       fetch_entry;
@@ -135,107 +135,71 @@ module vet_channel_port
     end
   end
 
-  // COMMAND ISSUE
-  // A write leaves only with two beat credits in hand, because beat 1 follows
-  // beat 0 in the next cycle without a further check. Issue is formed from
-  // flags registered a cycle ahead and a one-hot copy of the head pointer,
-  // and every count it changes is formed for both of its values, so it only
-  // selects in front of the registers.
-  logic [ENTRY_W-1:0]      head_entry;
-  logic [QUEUE_DEPTH-1:0]  queue_head_hot;
-  logic                    head_write;
-  logic                    queue_some;        // queue_count != 0
-  logic                    cmd_credit_some;   // cmd_credits != 0
-  logic                    write_room;        // two beat credits and no beat 1 pending
-  logic                    staging_busy;
-  logic                    beat1_pending;
-  logic [CMD_CREDIT_W-1:0] cmd_credits;
-  logic [WR_CREDIT_W-1:0]  wr_credits;
-
-  always_comb begin
-    head_write = 1'b0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head_write = head_write | (queue_head_hot[i] & queue[i][ENTRY_W-1]);
-    end
-  end
-
-  assign head_entry = queue[queue_head];
-  assign issue = queue_some & cmd_credit_some & (~head_write | write_room);
-
-  // Next state for both values of issue, indexed by it
-  logic                    takes_any;
-  logic [QUEUE_COUNT_W-1:0] queue_count_after_takes;
-  logic [1:0][QUEUE_COUNT_W-1:0] queue_count_by;
-  logic [1:0][CMD_CREDIT_W-1:0]  cmd_credits_by;
-  logic [1:0][WR_CREDIT_W-1:0]   wr_credits_by;
-  logic [1:0]              beat1_pending_by;
-  logic [1:0]              wr_valid_by;
-  logic                    staging_busy_next;
-  logic [1:0]              wb_ready_by;
-  logic [1:0]              fetch_ready_by;
-  logic [1:0]              credits_out_by;
-  logic [1:0]              cmd_some_by;
-  logic [1:0]              write_room_by;
-
-  assign queue_count_after_takes = queue_count
-                                 + QUEUE_COUNT_W'(wb_take)
-                                 + QUEUE_COUNT_W'(tfetch_take)
-                                 + QUEUE_COUNT_W'(fetch_take);
-  assign takes_any = wb_take | tfetch_take | fetch_take;
-  assign staging_busy_next = (staging_busy & ~beat1_pending) | wb_take;
-
-  always_comb begin
-    for (int taken = 0; taken < 2; taken++) begin
-      queue_count_by[taken] = queue_count_after_takes - QUEUE_COUNT_W'(taken);
-      beat1_pending_by[taken] = (taken == 1) & head_write;
-      wr_valid_by[taken] = beat1_pending_by[taken] | beat1_pending;
-      cmd_credits_by[taken] = cmd_credits - CMD_CREDIT_W'(taken) + CMD_CREDIT_W'(cmd_credit_q);
-      wr_credits_by[taken] = wr_credits - WR_CREDIT_W'(wr_valid_by[taken]) + WR_CREDIT_W'(wr_credit_q);
-      wb_ready_by[taken] = ~staging_busy_next & (queue_count_by[taken] < QUEUE_COUNT_W'(QUEUE_DEPTH));
-      fetch_ready_by[taken] = (queue_count_by[taken] + QUEUE_COUNT_W'(wb_ready_by[taken]))
-                            <= QUEUE_COUNT_W'(QUEUE_DEPTH - 2);
-      credits_out_by[taken] = (cmd_credits_by[taken] != CMD_CREDIT_W'(CMD_CREDITS))
-                            | (wr_credits_by[taken] != WR_CREDIT_W'(WR_BEAT_CREDITS));
-      cmd_some_by[taken] = cmd_credits_by[taken] != '0;
-      write_room_by[taken] = (wr_credits_by[taken] >= WR_CREDIT_W'(2)) & ~beat1_pending_by[taken];
-    end
-  end
+  assign queue_count_next = queue_count
+                          + QUEUE_COUNT_W'(wb_take)
+                          + QUEUE_COUNT_W'(tfetch_take)
+                          + QUEUE_COUNT_W'(fetch_take)
+                          - QUEUE_COUNT_W'(issue);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
-      queue_head_hot <= QUEUE_DEPTH'(1);
       queue_tail <= '0;
       queue_count <= '0;
-      queue_some <= 1'b0;
     end else begin
       queue_head <= queue_head + QUEUE_PTR_W'(issue);
-      if (issue) begin
-        queue_head_hot <= {queue_head_hot[QUEUE_DEPTH-2:0], queue_head_hot[QUEUE_DEPTH-1]};
-      end
       queue_tail <= queue_tail
                   + QUEUE_PTR_W'(wb_take)
                   + QUEUE_PTR_W'(tfetch_take)
                   + QUEUE_PTR_W'(fetch_take);
-      queue_count <= issue ? queue_count_by[1] : queue_count_by[0];
-      queue_some <= issue ? (queue_count_by[1] != '0) : (queue_some | takes_any);
+      queue_count <= queue_count_next;
     end
   end
 
   // SOURCE READY
   // A raised wb_ready holds one queue entry and the staging for the write-back,
   // and fetch_ready leaves room for both fetch sources besides that entry.
+  logic staging_busy;
+  logic staging_busy_next;
+  logic beat1_pending;
+  logic wb_ready_next;
+  logic fetch_ready_next;
+
+  assign staging_busy_next = (staging_busy & ~beat1_pending) | wb_take;
+  assign wb_ready_next = ~staging_busy_next
+                       & (queue_count_next < QUEUE_COUNT_W'(QUEUE_DEPTH));
+  assign fetch_ready_next = (queue_count_next + QUEUE_COUNT_W'(wb_ready_next))
+                          <= QUEUE_COUNT_W'(QUEUE_DEPTH - 2);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_ready <= 1'b0;
       fetch_ready <= 1'b0;
       staging_busy <= 1'b0;
     end else begin
-      wb_ready <= issue ? wb_ready_by[1] : wb_ready_by[0];
-      fetch_ready <= issue ? fetch_ready_by[1] : fetch_ready_by[0];
+      wb_ready <= wb_ready_next;
+      fetch_ready <= fetch_ready_next;
       staging_busy <= staging_busy_next;
     end
   end
+
+  // COMMAND ISSUE
+  // A write leaves only with two beat credits in hand, because beat 1 follows
+  // beat 0 in the next cycle without a further check.
+  logic [ENTRY_W-1:0]      head_entry;
+  logic                    head_write;
+  logic [CMD_CREDIT_W-1:0] cmd_credits;
+  logic [CMD_CREDIT_W-1:0] cmd_credits_next;
+  logic [WR_CREDIT_W-1:0]  wr_credits;
+  logic [WR_CREDIT_W-1:0]  wr_credits_next;
+  logic                    write_room;
+
+  assign head_entry = queue[queue_head];
+  assign head_write = head_entry[ENTRY_W-1];
+  assign write_room = (wr_credits >= WR_CREDIT_W'(2)) & ~beat1_pending;
+  assign issue = (queue_count != '0)
+               & (cmd_credits != '0)
+               & (~head_write | write_room);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,14 +219,19 @@ module vet_channel_port
   // The low staging beat drives wr_data directly. Beat 0 goes out with its
   // command and beat 1 is shifted down behind it in the next cycle.
   logic [BEAT_W-1:0] staging_high;
+  logic              beat1_pending_next;
+  logic              wr_valid_next;
+
+  assign beat1_pending_next = issue & head_write;
+  assign wr_valid_next = beat1_pending_next | beat1_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat1_pending <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
-      beat1_pending <= issue ? beat1_pending_by[1] : beat1_pending_by[0];
-      wr_valid <= issue ? wr_valid_by[1] : wr_valid_by[0];
+      beat1_pending <= beat1_pending_next;
+      wr_valid <= wr_valid_next;
     end
   end
 
@@ -276,17 +245,16 @@ module vet_channel_port
   end
 
   // CREDIT COUNTERS
+  assign cmd_credits_next = cmd_credits - CMD_CREDIT_W'(issue) + CMD_CREDIT_W'(cmd_credit_q);
+  assign wr_credits_next = wr_credits - WR_CREDIT_W'(wr_valid_next) + WR_CREDIT_W'(wr_credit_q);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cmd_credits <= CMD_CREDIT_W'(CMD_CREDITS);
       wr_credits <= WR_CREDIT_W'(WR_BEAT_CREDITS);
-      cmd_credit_some <= 1'b1;
-      write_room <= 1'b1;
     end else begin
-      cmd_credits <= issue ? cmd_credits_by[1] : cmd_credits_by[0];
-      wr_credits <= issue ? wr_credits_by[1] : wr_credits_by[0];
-      cmd_credit_some <= issue ? cmd_some_by[1] : cmd_some_by[0];
-      write_room <= issue ? write_room_by[1] : write_room_by[0];
+      cmd_credits <= cmd_credits_next;
+      wr_credits <= wr_credits_next;
     end
   end
 
@@ -320,21 +288,14 @@ module vet_channel_port
   logic [RING_PTR_W-1:0]   ring_tail;
   logic [RING_COUNT_W-1:0] ring_count;
   logic                    beat_parity;
-  logic                    head_valid;
   logic                    pop;
   logic                    head_free;
   logic                    head_from_ring;
   logic                    head_from_pin;
   logic                    ring_push;
 
-  // The head loads whenever it is empty or popped. head_pop comes late from
-  // the tracker's fill arbitration, so it only selects between the held head
-  // and the fresh beat, formed ahead from the ring and the pin register.
-  logic              fresh_valid;
-  logic [ID_W-1:0]   fresh_id;
-
   assign pop = head_pop & head_valid;
-  assign head_free = ~head_valid | head_pop;
+  assign head_free = ~head_valid | pop;
   assign head_from_ring = head_free & (ring_count != '0);
   assign head_from_pin = head_free & (ring_count == '0) & rd_valid_q;
   assign ring_push = rd_valid_q & ~head_from_pin;
@@ -373,32 +334,15 @@ module vet_channel_port
     end
   end
 
-  assign fresh_valid = (ring_count != '0) | rd_valid_q;
-  assign fresh_id = (ring_count != '0) ? ring_head_id : rd_id_q;
-
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      if (ring_count != '0) begin
-        head_id <= ring_head_id;
-        head_beat <= ring_head_beat;
-        head_data <= ring_head_data;
-      end else begin
-        head_id <= rd_id_q;
-        head_beat <= beat_parity;
-        head_data <= rd_data_q;
-      end
-    end
-  end
-
-  // The id's kind is kept in two flags of its own beside head_valid, so the
-  // fill and table requests leave from flops.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_fill <= 1'b0;
-      head_table <= 1'b0;
-    end else if (head_free) begin
-      head_fill <= fresh_valid & ~fresh_id[ID_W-1];
-      head_table <= fresh_valid & fresh_id[ID_W-1];
+    if (head_from_ring) begin
+      head_id <= ring_head_id;
+      head_beat <= ring_head_beat;
+      head_data <= ring_head_data;
+    end else if (head_from_pin) begin
+      head_id <= rd_id_q;
+      head_beat <= beat_parity;
+      head_data <= rd_data_q;
     end
   end
 
@@ -418,7 +362,7 @@ module vet_channel_port
         ring_tail <= ring_next(ring_tail);
       end
       ring_count <= ring_count + RING_COUNT_W'(ring_push) - RING_COUNT_W'(head_from_ring);
-      head_valid <= ~head_free | fresh_valid;
+      head_valid <= ~head_free | head_from_ring | head_from_pin;
       beat_parity <= beat_parity ^ rd_valid_q;
       rd_credit <= pop;
     end
@@ -435,7 +379,8 @@ module vet_channel_port
       credits_out <= 1'b0;
       reads_expected <= 1'b0;
     end else begin
-      credits_out <= issue ? credits_out_by[1] : credits_out_by[0];
+      credits_out <= (cmd_credits_next != CMD_CREDIT_W'(CMD_CREDITS))
+                   | (wr_credits_next != WR_CREDIT_W'(WR_BEAT_CREDITS));
       reads_expected <= expected_beats_next != '0;
     end
   end

@@ -19,14 +19,11 @@ module vet_ingress
   output logic                  lk_wake,
 
   // QUEUE CONTROL
-  // The pipeline controls come for both outcomes of the E2 tag compare,
-  // indexed by hit, which is late and selects only at the registers.
   input  logic                  awake,          // region busy, keeps the clock on next cycle
   input  logic                  closed_next,    // sweep or reset in the next cycle
-  input  logic                  hit,
-  input  logic [1:0]            issue,          // entry at the issue pointer enters E1
-  input  logic [1:0]            dequeue,        // head entry leaves E2 for the tracker
-  input  logic [1:0]            replay,         // issue pointer returns to the head
+  input  logic                  issue,          // entry at the issue pointer enters E1
+  input  logic                  dequeue,        // head entry leaves E2 for the tracker
+  input  logic                  replay,         // issue pointer returns to the head
 
   // ISSUE ENTRY (E0)
   output logic                  issue_valid,
@@ -57,6 +54,7 @@ module vet_ingress
   logic [2:0] head_ptr;
   logic [2:0] issue_ptr;
   logic [2:0] tail_ptr;
+  logic [2:0] head_next;
   logic [2:0] count;
   logic       enqueue;
 
@@ -74,35 +72,23 @@ module vet_ingress
   end
 
   // POINTERS
-  logic [1:0][2:0] head_next;
-  logic [1:0][2:0] issue_next;
-
-  always_comb begin
-    for (int outcome = 0; outcome < 2; outcome++) begin
-      head_next[outcome] = head_ptr + {2'b00, dequeue[outcome]};
-      issue_next[outcome] = issue_ptr;
-      if (replay[outcome]) begin
-        issue_next[outcome] = head_next[outcome];
-      end else if (issue[outcome]) begin
-        issue_next[outcome] = issue_ptr + 1'b1;
-      end
-      if (reset) begin
-        head_next[outcome] = '0;
-        issue_next[outcome] = '0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_ptr <= hit ? head_next[1] : head_next[0];
-    issue_ptr <= hit ? issue_next[1] : issue_next[0];
-  end
+  assign head_next = head_ptr + {2'b00, dequeue};
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      head_ptr <= '0;
+      issue_ptr <= '0;
       tail_ptr <= '0;
-    end else if (enqueue) begin
-      tail_ptr <= tail_ptr + 1'b1;
+    end else begin
+      head_ptr <= head_next;
+      if (enqueue) begin
+        tail_ptr <= tail_ptr + 1'b1;
+      end
+      if (replay) begin
+        issue_ptr <= head_next;
+      end else if (issue) begin
+        issue_ptr <= issue_ptr + 1'b1;
+      end
     end
   end
 
@@ -126,28 +112,21 @@ module vet_ingress
   logic [2:0] count_enqueued;
   logic       room_if_stay;
   logic       room_if_leave;
-  logic [1:0] room_after;
-  logic [1:0] ready_next;
+  logic       room_after;
+  logic       ready_next;
 
   assign count_enqueued = count + {2'b00, enqueue};
   assign room_if_stay = count_enqueued < 3'd4;
   assign room_if_leave = count_enqueued <= 3'd4;
-
-  always_comb begin
-    for (int outcome = 0; outcome < 2; outcome++) begin
-      room_after[outcome] = clk_on ? (room_if_stay | (dequeue[outcome] & room_if_leave)) : (count < 3'd4);
-      ready_next[outcome] = ~reset & (lk_wake | awake) & ~closed_next & room_after[outcome];
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    req_ready <= hit ? ready_next[1] : ready_next[0];
-  end
+  assign room_after = clk_on ? (room_if_stay | (dequeue & room_if_leave)) : (count < 3'd4);
+  assign ready_next = (lk_wake | awake) & ~closed_next & room_after;
 
   always_ff @(posedge clk_free) begin
     if (reset) begin
+      req_ready <= 1'b0;
       lk_wake <= 1'b0;
     end else begin
+      req_ready <= ready_next;
       lk_wake <= req_valid;
     end
   end

@@ -162,11 +162,6 @@ module vet_lookup
   logic [9:0]             lru_deferred_index;
   logic                   lru_deferred_way;
 
-  logic                   hit;                 // E2 tag compare, late in the cycle
-  logic [1:0]             outcome_issue;       // indexed by the value of hit
-  logic [1:0]             outcome_dequeue;
-  logic [1:0]             outcome_squash;
-
   // INGRESS (E0)
   logic              issue_valid;
   logic [DPN_W-1:0]  issue_dpn;
@@ -176,7 +171,9 @@ module vet_lookup
   logic [TAG_W-1:0]  head_tag;
   logic [WORD_W-1:0] head_check;
   logic              queue_held;
+  logic              issue;
   logic              dequeue;
+  logic              squash;
 
   vet_ingress u_ingress (
     .clk         (clk),
@@ -192,10 +189,9 @@ module vet_lookup
     .lk_wake     (lk_wake),
     .awake       (lk_busy),
     .closed_next (sweep_next),
-    .hit         (hit),
-    .issue       (outcome_issue),
-    .dequeue     (outcome_dequeue),
-    .replay      (outcome_squash),
+    .issue       (issue),
+    .dequeue     (dequeue),
+    .replay      (squash),
     .issue_valid (issue_valid),
     .issue_dpn   (issue_dpn),
     .issue_line  (issue_line),
@@ -214,48 +210,62 @@ module vet_lookup
   logic                 advance;
   logic                 e2_hold;
   logic                 e1_move;
+  logic                 hit;
   logic                 hit_way;
-  logic [1:0][GROUP_W+CPN_W-1:0] way_target;
+  logic [GROUP_W-1:0]   hit_group;
+  logic [CPN_W-1:0]     hit_cpn;
   logic [1:0]           tag_match;
-  logic                 lru_probe;
-  logic                 lru_install;
+  logic                 lru_read;
   logic                 e2_demand;
-  logic                 e2_go;
   logic                 e2_send;
+  logic                 e2_miss;
   logic                 e2_lock;
-  logic                 squash_early;
+  logic                 issue_open;
+  logic                 e1_load;
   logic                 probe_slot;
   logic                 install_slot;
+  logic                 probe_load;
+  logic                 install_load;
   logic                 prefetch_write;
   logic                 prefetch_trigger;
-  logic [1:0]      outcome_send;
-  logic [1:0]      outcome_trigger;
-  logic [1:0]      outcome_e1_valid;
-  logic [1:0]      outcome_e1_probe;
-  logic [1:0]      outcome_e2_valid;
-  logic [1:0]      outcome_e2_probe;
-  logic [1:0][2:0] outcome_prefetch_state;
-  logic [1:0]      outcome_prefetch_dpn_valid;
-  logic [1:0]      outcome_prefetch_fresh;
-  logic [1:0][2:0] outcome_demand_state;
 
   assign advance = ~e2_valid | e2_probe | (tk_lk_ready & ~op_valid & ~lt_lk_e2_copying);
   assign e2_hold = e2_valid & ~advance;
   assign e1_move = e1_valid & advance;
 
   assign e2_demand = e2_valid & ~e2_probe;
-  assign e2_go = e2_demand & ~lt_lk_e2_copying;
+  assign e2_send = e2_demand & ~lt_lk_e2_copying & (hit | e2_unmapped);
+  assign e2_miss = e2_demand & ~lt_lk_e2_copying & ~hit & ~e2_unmapped;
   assign e2_lock = e2_demand & lt_lk_e2_copying;
-  assign squash_early = sweep_start | install_start | e2_lock;
+  assign dequeue = e2_send & tk_lk_ready & ~op_valid;
 
+  assign squash = sweep_start | install_start | e2_miss | e2_lock;
+
+  // E1 may load in the write cycle of an install, because it reads the
+  // macros one cycle later, when the new entry is already in
+  assign issue_open = ~sweep_active
+      & ((install_state == INSTALL_IDLE) | (install_state == INSTALL_WRITE))
+      & (demand_state == DEMAND_IDLE) & ~lock_wait & ~squash;
+  assign e1_load = (~e1_valid | e1_move) & issue_open;
   assign probe_slot = (prefetch_state == PREFETCH_PROBE) & ~lt_any_copying;
   assign install_slot = (prefetch_state == PREFETCH_WRITE) & prefetch_fresh & ~(e1_valid & e1_install);
-
+  assign probe_load = e1_load & probe_slot;
+  assign install_load = e1_load & install_slot;
+  assign issue = e1_load & ~probe_slot & ~install_slot & issue_valid;
 
   // STAGE E1
   always_ff @(posedge clk) begin
-    e1_valid <= hit ? outcome_e1_valid[1] : outcome_e1_valid[0];
-    e1_probe <= hit ? outcome_e1_probe[1] : outcome_e1_probe[0];
+    if (reset) begin
+      e1_valid <= 1'b0;
+      e1_probe <= 1'b0;
+    end else if (squash) begin
+      e1_valid <= 1'b0;
+    end else if (e1_load) begin
+      e1_valid <= probe_load | install_load | issue_valid;
+      e1_probe <= probe_load;
+    end else if (e1_move) begin
+      e1_valid <= 1'b0;
+    end
   end
 
   // The slot flag is loaded whenever E1 frees, so the late squash stays off
@@ -268,34 +278,35 @@ module vet_lookup
     end
   end
 
-  // The page and line load whenever E1 frees, for the same reason, and are
-  // looked at only while e1_valid is set.
   always_ff @(posedge clk) begin
-    if (~e1_valid | e1_move) begin
-      e1_dpn <= probe_slot ? prefetch_dpn : issue_dpn;
+    if (e1_load) begin
+      e1_dpn <= probe_load ? prefetch_dpn : issue_dpn;
       e1_line <= issue_line;
     end
   end
 
-  // Unmapped page and prefetch history compares, ahead of E2. The next page
-  // is carried into E2 for the prefetch, so no adder sits behind the compare.
-  logic [DPN_W-1:0] e1_next_dpn;
-  logic [DPN_W-1:0] e2_next_dpn;
-
-  assign e1_next_dpn = e1_dpn + 1'b1;
+  // Unmapped page and prefetch history compares, ahead of E2
   assign e1_unmapped = unmapped_valid & (e1_dpn == unmapped_dpn);
-  assign e1_prefetched = prefetch_dpn_valid & (e1_next_dpn == prefetch_dpn);
+  assign e1_prefetched = prefetch_dpn_valid & ((e1_dpn + 1'b1) == prefetch_dpn);
 
   // STAGE E2
   always_ff @(posedge clk) begin
-    e2_valid <= hit ? outcome_e2_valid[1] : outcome_e2_valid[0];
-    e2_probe <= hit ? outcome_e2_probe[1] : outcome_e2_probe[0];
+    if (reset) begin
+      e2_valid <= 1'b0;
+      e2_probe <= 1'b0;
+    end else if (squash) begin
+      e2_valid <= 1'b0;
+    end else if (e1_move) begin
+      e2_valid <= ~e1_install;
+      e2_probe <= e1_probe;
+    end else if (advance) begin
+      e2_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (e1_move) begin
       e2_dpn <= e1_dpn;
-      e2_next_dpn <= e1_next_dpn;
       e2_line <= e1_line;
       e2_unmapped <= e1_unmapped;
       e2_prefetched <= e1_prefetched;
@@ -378,26 +389,24 @@ module vet_lookup
   end
 
   vet_remap_cache u_remap_cache (
-    .clk                (clk),
-    .sweep              (sweep_active),
-    .sweep_row          (sweep_row),
-    .read_en            (cache_read & ~sweep_active),
-    .read_dpn           (cache_read_dpn),
-    .write_en           (cache_write & ~sweep_active),
-    .write_index        (write_index),
-    .write_way          (write_way),
-    .write_entry        (write_entry),
-    .lru_en             (lru_en),
-    .lru_index          (lru_index),
-    .lru_way            (lru_way),
-    .probe_index        (prefetch_dpn[9:0]),
-    .install_index      (install_dpn[9:0]),
-    .lru_probe          (lru_probe),
-    .lru_install        (lru_install),
-    .hit                (hit),
-    .hit_way            (hit_way),
-    .way_target         (way_target),
-    .tag_match          (tag_match)
+    .clk         (clk),
+    .sweep       (sweep_active),
+    .sweep_row   (sweep_row),
+    .read_en     (cache_read & ~sweep_active),
+    .read_dpn    (cache_read_dpn),
+    .write_en    (cache_write & ~sweep_active),
+    .write_index (write_index),
+    .write_way   (write_way),
+    .write_entry (write_entry),
+    .lru_en      (lru_en),
+    .lru_index   (lru_index),
+    .lru_way     (lru_way),
+    .hit         (hit),
+    .hit_way     (hit_way),
+    .hit_group   (hit_group),
+    .hit_cpn     (hit_cpn),
+    .tag_match   (tag_match),
+    .lru_read    (lru_read)
   );
 
   always_ff @(posedge clk) begin
@@ -405,7 +414,7 @@ module vet_lookup
       lru_pending <= 1'b0;
       lru_deferred <= 1'b0;
     end else begin
-      lru_pending <= hit & outcome_dequeue[1];
+      lru_pending <= dequeue & hit;
       if (cache_write & lru_pending) begin
         lru_deferred <= 1'b1;
       end else if (~cache_write & ~lru_pending) begin
@@ -415,7 +424,7 @@ module vet_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (outcome_dequeue[1]) begin
+    if (dequeue) begin
       lru_pending_index <= e2_dpn[9:0];
       lru_pending_way <= ~hit_way;
     end
@@ -431,17 +440,7 @@ module vet_lookup
   assign lk_tk_seq = op_valid;
   assign lk_tk_unmapped = ~op_valid & e2_unmapped;
   assign lk_tk_op = op_valid ? op_op : (head_write ? OP_WRITE : OP_READ);
-  // Both ways' addresses are formed before the compare ends, so the hit way
-  // only selects between them.
-  logic [LINE_ADDR_W-1:0] way_addr [2];
-
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      way_addr[way] = op_valid ? op_addr : {way_target[way], e2_line};
-    end
-  end
-
-  assign lk_tk_addr = hit_way ? way_addr[1] : way_addr[0];
+  assign lk_tk_addr = op_valid ? op_addr : {hit_group, hit_cpn, e2_line};
   assign lk_tk_word = op_valid ? op_word : head_word;
   assign lk_tk_tag = op_valid ? '0 : head_tag;
   assign lk_tk_data = op_valid ? op_data : head_check;
@@ -545,13 +544,51 @@ module vet_lookup
       | (prefetch_state == PREFETCH_WRITE) | (prefetch_state == PREFETCH_INSTALL);
 
   always_ff @(posedge clk) begin
-    demand_state <= hit ? outcome_demand_state[1] : outcome_demand_state[0];
+    if (reset | sweep_start) begin
+      demand_state <= DEMAND_IDLE;
+    end else begin
+      case (demand_state)
+        DEMAND_IDLE: begin
+          if (e2_miss) begin
+            demand_state <= DEMAND_CHECK;
+          end
+        end
+        DEMAND_CHECK: begin
+          if (prefetch_in_flight & (prefetch_dpn == demand_dpn)) begin
+            demand_state <= DEMAND_WAIT_PREFETCH;
+          end else begin
+            demand_state <= DEMAND_FETCH;
+          end
+        end
+        DEMAND_WAIT_PREFETCH: begin
+          if (~prefetch_in_flight) begin
+            demand_state <= DEMAND_IDLE;
+          end
+        end
+        DEMAND_FETCH: begin
+          if (demand_grant) begin
+            demand_state <= DEMAND_FILL;
+          end
+        end
+        DEMAND_FILL: begin
+          if (demand_fill) begin
+            demand_state <= entry_maps(fill_word, demand_dpn[32:10]) ? DEMAND_INSTALL : DEMAND_IDLE;
+          end
+        end
+        DEMAND_INSTALL: begin
+          if (install_write & (install_source == SOURCE_DEMAND)) begin
+            demand_state <= DEMAND_IDLE;
+          end
+        end
+        default: begin
+          demand_state <= DEMAND_IDLE;
+        end
+      endcase
+    end
   end
 
-  // The page is taken in every idle cycle, which keeps the compare off its
-  // enable, and is read only once the state has left idle.
   always_ff @(posedge clk) begin
-    if (demand_state == DEMAND_IDLE) begin
+    if (demand_state == DEMAND_IDLE && e2_miss) begin
       demand_dpn <= e2_dpn;
     end
     if (demand_state == DEMAND_FILL && demand_fill) begin
@@ -565,25 +602,86 @@ module vet_lookup
   // while a page is copying. The fill is written in a second stolen slot into
   // the LRU way the probe read. It falls back to the full install when the
   // set has changed since the probe, or when a miss or lock stall holds E1.
+  assign prefetch_trigger = dequeue & (e2_line == '0) & ~e2_prefetched & ~lt_any_copying;
+
   always_ff @(posedge clk) begin
-    prefetch_state <= hit ? outcome_prefetch_state[1] : outcome_prefetch_state[0];
-    prefetch_dpn_valid <= hit ? outcome_prefetch_dpn_valid[1] : outcome_prefetch_dpn_valid[0];
+    if (reset | sweep_start) begin
+      prefetch_state <= PREFETCH_IDLE;
+      prefetch_dpn_valid <= 1'b0;
+    end else begin
+      case (prefetch_state)
+        PREFETCH_IDLE: begin
+          if (prefetch_trigger) begin
+            prefetch_state <= PREFETCH_PROBE;
+            prefetch_dpn_valid <= 1'b1;
+          end
+        end
+        PREFETCH_PROBE: begin
+          if (lt_any_copying) begin
+            prefetch_state <= PREFETCH_IDLE;
+          end else if (probe_load) begin
+            prefetch_state <= PREFETCH_PROBING;
+          end
+        end
+        PREFETCH_PROBING: begin
+          if (squash) begin
+            prefetch_state <= PREFETCH_IDLE;
+          end else if (e2_valid & e2_probe) begin
+            prefetch_state <= (hit | lt_lk_e2_copying | lt_any_copying) ? PREFETCH_IDLE : PREFETCH_FETCH;
+          end
+        end
+        PREFETCH_FETCH: begin
+          if (prefetch_grant) begin
+            prefetch_state <= PREFETCH_FILL;
+          end
+        end
+        PREFETCH_FILL: begin
+          if (prefetch_fill) begin
+            prefetch_state <= (entry_maps(fill_word, prefetch_dpn[32:10]) & ~lt_any_copying)
+                ? PREFETCH_WRITE : PREFETCH_IDLE;
+          end
+        end
+        PREFETCH_WRITE: begin
+          if (prefetch_write) begin
+            prefetch_state <= PREFETCH_IDLE;
+          end else if (~prefetch_fresh | (demand_state != DEMAND_IDLE) | lock_wait) begin
+            prefetch_state <= PREFETCH_INSTALL;
+          end
+        end
+        PREFETCH_INSTALL: begin
+          if (install_write & (install_source == SOURCE_PREFETCH)) begin
+            prefetch_state <= PREFETCH_IDLE;
+          end
+        end
+        default: begin
+          prefetch_state <= PREFETCH_IDLE;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (prefetch_state == PREFETCH_IDLE && prefetch_trigger) begin
-      prefetch_dpn <= e2_next_dpn;
+      prefetch_dpn <= e2_dpn + 1'b1;
     end
     if (prefetch_state == PREFETCH_PROBING && e2_valid && e2_probe) begin
-      prefetch_way <= lru_probe;
+      prefetch_way <= lru_read;
     end
     if (prefetch_state == PREFETCH_FILL && prefetch_fill) begin
       prefetch_entry <= fill_word;
     end
   end
 
+  // Any write of the set or its LRU bit from the cycle after the probe enters
+  // E1 makes the probe's way stale.
   always_ff @(posedge clk) begin
-    prefetch_fresh <= hit ? outcome_prefetch_fresh[1] : outcome_prefetch_fresh[0];
+    if (reset) begin
+      prefetch_fresh <= 1'b0;
+    end else if (probe_load) begin
+      prefetch_fresh <= 1'b1;
+    end else if (lru_en & (lru_index == prefetch_dpn[9:0])) begin
+      prefetch_fresh <= 1'b0;
+    end
   end
 
   // UNMAPPED PAGE
@@ -652,197 +750,9 @@ module vet_lookup
       end
     end
     if (install_state == INSTALL_PICK) begin
-      install_way <= tag_match[0] ? 1'b0 : (tag_match[1] ? 1'b1 : lru_install);
+      install_way <= tag_match[0] ? 1'b0 : (tag_match[1] ? 1'b1 : lru_read);
     end
   end
-
-  // BOTH OUTCOMES OF THE TAG COMPARE
-  // hit is the last signal of the cycle. Every control it steers is formed
-  // once for a hit and once for a miss, indexed by the value of hit, and hit
-  // selects between the two only in front of the registers.
-  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
-    localparam logic HIT = 1'(outcome);
-
-    logic send;
-    logic miss;
-    logic stop;
-    logic e1_load;
-    logic probe_load;
-    logic install_load;
-
-    assign send = e2_go & (HIT | e2_unmapped);
-    assign miss = e2_go & ~HIT & ~e2_unmapped;
-    assign stop = squash_early | miss;
-
-    // E1 may load in the write cycle of an install, because it reads the
-    // macros one cycle later, when the new entry is already in
-    assign e1_load = (~e1_valid | e1_move) & ~sweep_active
-        & ((install_state == INSTALL_IDLE) | (install_state == INSTALL_WRITE))
-        & (demand_state == DEMAND_IDLE) & ~lock_wait & ~stop;
-    assign probe_load = e1_load & probe_slot;
-    assign install_load = e1_load & install_slot;
-
-    assign outcome_send[outcome] = send;
-    assign outcome_dequeue[outcome] = send & tk_lk_ready & ~op_valid;
-    assign outcome_squash[outcome] = stop;
-    assign outcome_issue[outcome] = e1_load & ~probe_slot & ~install_slot & issue_valid;
-    assign outcome_trigger[outcome] = outcome_dequeue[outcome] & (e2_line == '0) & ~e2_prefetched
-        & ~lt_any_copying;
-
-    // Stages E1 and E2
-    always_comb begin
-      outcome_e1_valid[outcome] = e1_valid;
-      outcome_e1_probe[outcome] = e1_probe;
-      if (reset) begin
-        outcome_e1_valid[outcome] = 1'b0;
-        outcome_e1_probe[outcome] = 1'b0;
-      end else if (stop) begin
-        outcome_e1_valid[outcome] = 1'b0;
-      end else if (e1_load) begin
-        outcome_e1_valid[outcome] = probe_load | install_load | issue_valid;
-        outcome_e1_probe[outcome] = probe_load;
-      end else if (e1_move) begin
-        outcome_e1_valid[outcome] = 1'b0;
-      end
-
-      outcome_e2_valid[outcome] = e2_valid;
-      outcome_e2_probe[outcome] = e2_probe;
-      if (reset) begin
-        outcome_e2_valid[outcome] = 1'b0;
-        outcome_e2_probe[outcome] = 1'b0;
-      end else if (stop) begin
-        outcome_e2_valid[outcome] = 1'b0;
-      end else if (e1_move) begin
-        outcome_e2_valid[outcome] = ~e1_install;
-        outcome_e2_probe[outcome] = e1_probe;
-      end else if (advance) begin
-        outcome_e2_valid[outcome] = 1'b0;
-      end
-    end
-
-    // Demand miss
-    always_comb begin
-      outcome_demand_state[outcome] = demand_state;
-      if (reset | sweep_start) begin
-        outcome_demand_state[outcome] = DEMAND_IDLE;
-      end else begin
-        case (demand_state)
-          DEMAND_IDLE: begin
-            if (miss) begin
-              outcome_demand_state[outcome] = DEMAND_CHECK;
-            end
-          end
-          DEMAND_CHECK: begin
-            if (prefetch_in_flight & (prefetch_dpn == demand_dpn)) begin
-              outcome_demand_state[outcome] = DEMAND_WAIT_PREFETCH;
-            end else begin
-              outcome_demand_state[outcome] = DEMAND_FETCH;
-            end
-          end
-          DEMAND_WAIT_PREFETCH: begin
-            if (~prefetch_in_flight) begin
-              outcome_demand_state[outcome] = DEMAND_IDLE;
-            end
-          end
-          DEMAND_FETCH: begin
-            if (demand_grant) begin
-              outcome_demand_state[outcome] = DEMAND_FILL;
-            end
-          end
-          DEMAND_FILL: begin
-            if (demand_fill) begin
-              outcome_demand_state[outcome] = entry_maps(fill_word, demand_dpn[32:10]) ? DEMAND_INSTALL : DEMAND_IDLE;
-            end
-          end
-          DEMAND_INSTALL: begin
-            if (install_write & (install_source == SOURCE_DEMAND)) begin
-              outcome_demand_state[outcome] = DEMAND_IDLE;
-            end
-          end
-          default: begin
-            outcome_demand_state[outcome] = DEMAND_IDLE;
-          end
-        endcase
-      end
-    end
-
-    // Prefetch
-    always_comb begin
-      outcome_prefetch_state[outcome] = prefetch_state;
-      outcome_prefetch_dpn_valid[outcome] = prefetch_dpn_valid;
-      if (reset | sweep_start) begin
-        outcome_prefetch_state[outcome] = PREFETCH_IDLE;
-        outcome_prefetch_dpn_valid[outcome] = 1'b0;
-      end else begin
-        case (prefetch_state)
-          PREFETCH_IDLE: begin
-            if (outcome_trigger[outcome]) begin
-              outcome_prefetch_state[outcome] = PREFETCH_PROBE;
-              outcome_prefetch_dpn_valid[outcome] = 1'b1;
-            end
-          end
-          PREFETCH_PROBE: begin
-            if (lt_any_copying) begin
-              outcome_prefetch_state[outcome] = PREFETCH_IDLE;
-            end else if (probe_load) begin
-              outcome_prefetch_state[outcome] = PREFETCH_PROBING;
-            end
-          end
-          PREFETCH_PROBING: begin
-            if (stop) begin
-              outcome_prefetch_state[outcome] = PREFETCH_IDLE;
-            end else if (e2_valid & e2_probe) begin
-              outcome_prefetch_state[outcome] = (HIT | lt_lk_e2_copying | lt_any_copying)
-                  ? PREFETCH_IDLE : PREFETCH_FETCH;
-            end
-          end
-          PREFETCH_FETCH: begin
-            if (prefetch_grant) begin
-              outcome_prefetch_state[outcome] = PREFETCH_FILL;
-            end
-          end
-          PREFETCH_FILL: begin
-            if (prefetch_fill) begin
-              outcome_prefetch_state[outcome] = (entry_maps(fill_word, prefetch_dpn[32:10]) & ~lt_any_copying)
-                  ? PREFETCH_WRITE : PREFETCH_IDLE;
-            end
-          end
-          PREFETCH_WRITE: begin
-            if (prefetch_write) begin
-              outcome_prefetch_state[outcome] = PREFETCH_IDLE;
-            end else if (~prefetch_fresh | (demand_state != DEMAND_IDLE) | lock_wait) begin
-              outcome_prefetch_state[outcome] = PREFETCH_INSTALL;
-            end
-          end
-          PREFETCH_INSTALL: begin
-            if (install_write & (install_source == SOURCE_PREFETCH)) begin
-              outcome_prefetch_state[outcome] = PREFETCH_IDLE;
-            end
-          end
-          default: begin
-            outcome_prefetch_state[outcome] = PREFETCH_IDLE;
-          end
-        endcase
-      end
-    end
-
-    // Any write of the set or its LRU bit from the cycle after the probe
-    // enters E1 makes the probe's way stale.
-    always_comb begin
-      outcome_prefetch_fresh[outcome] = prefetch_fresh;
-      if (reset) begin
-        outcome_prefetch_fresh[outcome] = 1'b0;
-      end else if (probe_load) begin
-        outcome_prefetch_fresh[outcome] = 1'b1;
-      end else if (lru_en & (lru_index == prefetch_dpn[9:0])) begin
-        outcome_prefetch_fresh[outcome] = 1'b0;
-      end
-    end
-  end
-
-  assign e2_send = hit ? outcome_send[1] : outcome_send[0];
-  assign dequeue = hit ? outcome_dequeue[1] : outcome_dequeue[0];
-  assign prefetch_trigger = hit ? outcome_trigger[1] : outcome_trigger[0];
 
   // SEQUENCER PROBE
   assign lk_sq_probe_ready = probe_state == PROBE_IDLE;

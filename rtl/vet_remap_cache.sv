@@ -23,17 +23,13 @@ module vet_remap_cache
   input  logic [9:0]             lru_index,
   input  logic                   lru_way,        // way to replace next
 
-  // LRU READS, CYCLE AFTER THE INDEX
-  input  logic [9:0]             probe_index,
-  input  logic [9:0]             install_index,
-  output logic                   lru_probe,
-  output logic                   lru_install,
-
   // RESULT, CYCLE AFTER THE READ
   output logic                   hit,
   output logic                   hit_way,
-  output logic [1:0][GROUP_W+CPN_W-1:0] way_target,  // {group, CPN} of each way
-  output logic [1:0]             tag_match
+  output logic [GROUP_W-1:0]     hit_group,
+  output logic [CPN_W-1:0]       hit_cpn,
+  output logic [1:0]             tag_match,
+  output logic                   lru_read
 );
 
   localparam int BANKS = 4;
@@ -93,60 +89,37 @@ module vet_remap_cache
     end
   end
 
-  // LRU READS
-  // The probe and the install each read their own bit, from an index that
-  // is a register, so no pipeline control reaches the 1,024-bit read.
-  always_ff @(posedge clk) begin
-    lru_probe <= lru[probe_index[1:0]][probe_index[9:2]];
-    lru_install <= lru[install_index[1:0]][install_index[9:2]];
-  end
-
   // READ CONTEXT
-  // Each bank keeps its own copy of the tag and of its one-hot select, so the
-  // banks compare in parallel straight from their macros and the bank is
-  // picked after the compare. The data select has copies of its own per way,
-  // because it drives every bit of the entry.
-  logic [BANKS-1:0]       read_bank_match;
-  logic [BANKS-1:0]       read_bank_data [WAYS];
-  logic [REMAP_TAG_W-1:0] read_tag [BANKS];
+  // Bank, tag and LRU bit of the read are registered beside the macros so
+  // the compare starts from flops and macro outputs only.
+  logic [1:0]             read_bank;
+  logic [REMAP_TAG_W-1:0] read_tag;
 
   always_ff @(posedge clk) begin
     if (read_en) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        read_bank_match[bank] <= read_dpn[1:0] == 2'(bank);
-        for (int way = 0; way < WAYS; way++) begin
-          read_bank_data[way][bank] <= read_dpn[1:0] == 2'(bank);
-        end
-        read_tag[bank] <= read_dpn[32:10];
-      end
+      read_bank <= read_dpn[1:0];
+      read_tag <= read_dpn[32:10];
+      lru_read <= lru[read_dpn[1:0]][read_dpn[9:2]];
     end
   end
 
   // TAG COMPARE
-  // A bank that was not read holds unknown outputs, which its zero select
-  // masks.
-  logic [WAYS-1:0] bank_match [BANKS];
+  logic [WORD_W-1:0] way_entry [WAYS];
 
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int way = 0; way < WAYS; way++) begin
-        bank_match[bank][way] = macro_rdata[bank][way][ENTRY_VALID]
-            & (macro_rdata[bank][way][ENTRY_TAG_HI:ENTRY_TAG_LO] == read_tag[bank]);
-      end
-    end
     for (int way = 0; way < WAYS; way++) begin
-      tag_match[way] = 1'b0;
-      way_target[way] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        tag_match[way] = tag_match[way] | (read_bank_match[bank] & bank_match[bank][way]);
-        way_target[way] = way_target[way]
-            | ({(GROUP_W + CPN_W){read_bank_data[way][bank]}} & macro_rdata[bank][way][ENTRY_GROUP_HI:ENTRY_CPN_LO]);
-      end
+      way_entry[way] = macro_rdata[read_bank][way];
+      tag_match[way] = way_entry[way][ENTRY_VALID]
+          & (way_entry[way][ENTRY_TAG_HI:ENTRY_TAG_LO] == read_tag);
     end
   end
 
   // One page is never held in both ways, so way 1 alone picks the data.
   assign hit = tag_match[0] | tag_match[1];
   assign hit_way = tag_match[1];
+  assign hit_group = tag_match[1] ? way_entry[1][ENTRY_GROUP_HI:ENTRY_GROUP_LO]
+                                  : way_entry[0][ENTRY_GROUP_HI:ENTRY_GROUP_LO];
+  assign hit_cpn = tag_match[1] ? way_entry[1][ENTRY_CPN_HI:ENTRY_CPN_LO]
+                                : way_entry[0][ENTRY_CPN_HI:ENTRY_CPN_LO];
 
 endmodule

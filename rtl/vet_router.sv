@@ -175,8 +175,7 @@ module vet_router
   assign rt_tk_wb_ready = wb_ready;
 
   // CHANNEL PORTS
-  logic [PORTS-1:0]             head_fill;
-  logic [PORTS-1:0]             head_table;
+  logic [PORTS-1:0]             head_valid;
   logic [PORTS-1:0][ID_W-1:0]   head_id;
   logic [PORTS-1:0]             head_beat;
   logic [PORTS-1:0][BEAT_W-1:0] head_data;
@@ -213,8 +212,7 @@ module vet_router
       .wb_addr      (tk_rt_wb_addr[CH_ADDR_W-1:0]),
       .wb_data      (tk_rt_wb_data),
       .wb_ready     (wb_ready[p]),
-      .head_fill    (head_fill[p]),
-      .head_table   (head_table[p]),
+      .head_valid   (head_valid[p]),
       .head_id      (head_id[p]),
       .head_beat    (head_beat[p]),
       .head_data    (head_data[p]),
@@ -224,15 +222,14 @@ module vet_router
   end
 
   // FILLS TO THE LINE BUFFER
-  // Table identifiers (64 to 66) are the only ones with the top bit set. Each
-  // port flags the kind of its head beat in registers of its own.
+  // Table identifiers (64 to 66) are the only ones with the top bit set.
   logic [PORTS-1:0] table_head;
   logic [PORTS-1:0] table_grant;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      table_head[p] = head_table[p];
-      rt_tk_fill_valid[p] = head_fill[p];
+      table_head[p] = head_valid[p] & head_id[p][ID_W-1];
+      rt_tk_fill_valid[p] = head_valid[p] & ~head_id[p][ID_W-1];
       rt_tk_fill_slot[p*SLOT_W +: SLOT_W] = head_id[p][SLOT_W-1:0];
       rt_tk_fill_beat[p] = head_beat[p];
       rt_tk_fill_data[p*BEAT_W +: BEAT_W] = head_data[p];
