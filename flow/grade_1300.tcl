@@ -11,6 +11,9 @@ set slvt_cells *_ASAP7_75t_SL
 lappend dont_use_cells $slvt_cells
 
 # CLOCK TREE
+# Extraction read register paths about 12 ps worse than the global routes at
+# 851 ps, so repair aims that far beyond zero
+set setup_margin 12
 lappend fast_libs \
   $lib_dir/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz \

@@ -136,7 +136,7 @@ set leaf_cluster_size 64
 set leaf_cluster_diameter 60          ;# um
 set leaf_buffer_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} ;# strong cells only, fewer levels
 set post_tree_slew_margin 10          ;# percent of the slew limit, in repair after the tree
-set setup_margin 12                  ;# ps, extraction read register paths about 12 ps worse than global routes
+set setup_margin 0
 set hold_margin 5                    ;# ps
 set hold_cells {HB*_ASAP7*}          ;# delay cells, barred by the xp pattern except for hold repair
 set macro_hold_uncertainty 18        ;# ps at the SRAM clock pins in repair only, the SDC's 8 and 10 for estimated wire
