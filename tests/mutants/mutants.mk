@@ -9,6 +9,12 @@ BENCH_FILES = $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"])))
 
 copy_design = rm -rf $(1) && mkdir -p $(1) && cp -r rtl sim $(1)/ && patch -s -d $(1) -p1 < $(2)
 
+# The survivors and the bench's new checks are those of release 1.1, so the
+# proofs and the faulty copies start from its RTL in the repository's history
+RELEASE_COMMIT := b95587b
+copy_release_design = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT) rtl sim | tar -x -C $(1) \
+  && patch -s -d $(1) -p1 < $(2)
+
 # A run passes as in make sim: its last bench line is BENCH PASS and no BENCH FAIL
 bench_passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
 
@@ -27,7 +33,8 @@ PROOF_CASES := 1:mutant_1_lru_deferred:lookup_lru:mutant_1_one_reset_edge \
 
 # Copy folder, mutant patch, job, and the patch of the check or nothing
 define run_proof
-	rm -rf $(1) && mkdir -p $(1) && cp -r rtl sim tests/mutants/$(3).sby tests/mutants/$(3)_check.sv $(1)/ \
+	rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT) rtl sim | tar -x -C $(1) \
+	  && cp tests/mutants/$(3).sby tests/mutants/$(3)_check.sv $(1)/ \
 	  && patch -s -d $(1) -p1 < tests/cases/$(2).patch \
 	  && { test -z "$(4)" || patch -s -d $(1) -p1 < tests/cases/$(4).patch; } || exit 1; \
 	(cd $(1) && TMPDIR=/tmp sby -f $(3).sby > sby.log 2>&1); status=$$?; \
@@ -137,7 +144,7 @@ output-hash-cases: output-hash-reference
 # Each line of tests/mutants/bench_faults.txt names a patch, the bench test that
 # must fail on it and the start of the error text that the test must print. The
 # copy is built as make sim builds the bench, and again only when the patch, the
-# RTL or the bench changes. The test must pass on the release.
+# RTL or the bench changes. The test must also pass on the RTL checked out.
 BENCH_FAULTS := tests/mutants/bench_faults.txt
 BENCH_FAULTS_DIR := $(MUTANTS_DIR)/bench_faults
 
@@ -151,7 +158,7 @@ bench-fault-cases: $(SIM_DIR)/obj/Vvet_tb
 	  $(call bench_passed,$$release) || { echo "FAIL: $$test fails on the release (see $$release)"; exit 1; }; \
 	  stamp=$$(cat tests/cases/$$patch $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) | sha256sum); \
 	  if [ ! -x $$copy/obj/Vvet_tb ] || [ "$$(cat $$copy/stamp 2>/dev/null)" != "$$stamp" ]; then \
-	    $(call copy_design,$$copy,tests/cases/$$patch) || exit 1; \
+	    $(call copy_release_design,$$copy,tests/cases/$$patch) || exit 1; \
 	    verilator --binary --timing -j 4 -Wno-fatal --top-module vet_tb -Mdir $$copy/obj \
 	      $(addprefix $$copy/,$(RTL_FILES)) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) \
 	      > $$copy/build.log 2>&1 < /dev/null || { tail -n 20 $$copy/build.log; exit 1; }; \
