@@ -202,6 +202,35 @@ control   162.7 (-3.9)    339.6 (-3.9)    116.0 (-3.5)    223.0 (-5.2)
 The latest sink is at 372.8 ps at SS and 248.9 ps at FF, with 52.9 ps and
 36.5 ps of skew.
 
+Planned arrivals, vet_engine_1300
+---------------------------------
+
+The 1.3 GHz grade has the same outline, macros, pins, trunk, taps, gates and
+leaf-tree settings, so its tree is built by the same script and the stage
+model above holds for it. Its netlist differs (synthesis at 769 ps, SLVT
+cells swapped in by repair, more repair buffers), which moves the taps and
+the leaf loads a little. The planned arrivals of the grade are taken as for
+vet_engine, from two routed layouts of the grade with this tree: run A and
+the layout of commit 7a15d28 in ``runs/grade_1300_closure.rst``. Each gate
+keeps the mean of its two arrivals, and all regions share the mean of the
+eight region means. Times are in ps, midway between early and late.
+
+========  =========  =========  =========  =========
+region    gate SS    mean SS    gate FF    mean FF
+========  =========  =========  =========  =========
+lookup    165.1      346.3      118.4      228.9
+tracker   165.7      346.3      118.6      228.9
+buffer    171.7      346.3      123.8      228.9
+control   163.9      346.3      117.3      228.9
+========  =========  =========  =========  =========
+
+The buffer region's mean lay 19.8 and 23.0 ps above the shared mean at SS in
+those layouts, close to the 25 ps tolerance. Its leaf tree is the deepest
+(8,711 sinks), and the pads can only delay the other regions, so any further
+gain in that region's latency must come from its leaf tree, not from the
+balance. The latest sink stood at 373.6 and 376.1 ps at SS, 4 to 6 ps under
+the insertion limit.
+
 Limits
 ------
 
