@@ -174,3 +174,87 @@ LEF, slow Liberty, SPEF and both SDC files have the SHA-256 of release 1.1
 (26cea4cb, b54fa9ec, 2fc2ee5f, d42a31ab, f9d89848 and f42b01da), so the
 functional SDC that now takes its period from the grade comes out as
 release 1.0's, and the new flow steps change nothing at 851 ps.
+
+Sign-off's view of run B
+------------------------
+
+``make GRADE=1300 check-layout`` (sign-off's placement, macros, grid,
+routing, slack and electrical checks) passed on the layout of run B. Sign-off
+extracts afresh, and its worst functional setup slack at SS was +0.3 ps
+(slot_waiting into handover_to), where the router's extraction read
+-8.3 ps. The path from rsp_ready into the response FIFO's read pointer had
++39.0 ps, so the -34.8 ps that the plan foresaw for it did not appear: the
+netlist synthesized at 769 ps and the repair after the tree took that path
+well inside its 404 ps.
+
+Repair margin (run D)
+---------------------
+
+At 851 ps the register paths read about 12 ps worse on the router's
+extraction than on global routes (+51.7 to +39.3 ps). The grade's repair
+after the tree and on global routes therefore aims at +12 ps instead of 0
+(``setup_margin`` in ``flow/grade_1300.tcl``, commit 7a15d28). vet_engine keeps
+0, so its layout stays that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run B
+     - run D
+   * - setup WNS / TNS, func SS (router)
+     - -8.3 / -22.3
+     - -0.0 / -0.0
+   * - hold, func FF
+     - +8.0
+     - +7.4
+   * - SLVT cells
+     - 5.63%
+     - 8.98%
+   * - insertion SS / FF
+     - 372.7 / 249.9
+     - 376.1 / 248.7
+   * - skew SS / FF
+     - 56.6 / 40.9
+     - 57.6 / 38.0
+   * - endpoints trimmed by the setup ECO
+     - 13
+     - 42
+
+``signoff run signoff/vet_engine_1300.toml --only power,ir`` on run D read
+167.2 mW on the workload at TT (macros 112.9 mW, clock 15.5 mW, leakage
+2.3 mW) and a static drop of 1.70% on VDD and 2.30% on VSS, against
+154.2 mW and 1.89% and 2.12% for vet_engine. These are estimates, because
+the macro power rests on the typical-only SRAM models.
+
+RTL changes tried and not taken
+-------------------------------
+
+Two sets of RTL changes were made and measured in parallel, each keeping
+every cycle count of the interface, and each passing the bench at both
+periods, the four-state reset check and coverage (98.7% of lines, 98.0 and
+97.8% of branches):
+
+- Lookup, response queue and router: each remap bank compares its own tag
+  and the hit selects late, the LRU bits are read from their own index
+  registers, the response queue forms its next state for both values of
+  rsp_ready, which then only selects, and the channel ports issue from
+  registered flags. At placement the read_bank fan-out paths went from
+  -57.2 to -9.4 ps and the stall into the LRU read disappeared, while the
+  1,024-bit LRU reads themselves came out at -12.9 and -23.2 ps.
+- Tracker: the hand-over request, the fill arbitration, the E5 word write and
+  the server's tags were registered a cycle ahead or made one-hot. At
+  placement slot_waiting into handover_to went from -152.1 to +47.9 ps and
+  e5_alloc into the lane macros disappeared. The router's head slot into a
+  lane write enable stayed between -6.8 and -70.9 ps from one placement to
+  the next, and a change on the router's side would be needed to hold it.
+
+Routed, the lookup changes gave +2.3 ps at 769 ps with the margin of run D,
+but the 769 ps tree's latest sink moved to 382.5 ps, over the 380 ps limit,
+and vet_engine at 851 ps routed at -32.7 ps (remap macro into issue_ptr,
+prefetch_state and req_ready) where release 1.1 had +39.3 ps. With an
+intermediate state of the tracker changes as well, the 769 ps layout came
+out at -11.0 ps. The flow alone meets 769 ps on the released RTL, and any RTL
+change would lay out and sign off vet_engine again for no gain at 851 ps, so
+the released RTL stays (commit b7cdf7e). The changes are kept in the history
+of the repository as the merge f3034f7 and its revert.
