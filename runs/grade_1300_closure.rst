@@ -256,5 +256,6 @@ prefetch_state and req_ready) where release 1.1 had +39.3 ps. With an
 intermediate state of the tracker changes as well, the 769 ps layout came
 out at -11.0 ps. The flow alone meets 769 ps on the released RTL, and any RTL
 change would lay out and sign off vet_engine again for no gain at 851 ps, so
-the released RTL stays (commit b7cdf7e). The changes are kept in the history
-of the repository as the merge f3034f7 and its revert.
+the released RTL stays (commit b7cdf7e). The lookup, response queue and
+router changes are kept in the history of the repository as the merge
+f3034f7 and its revert. The tracker changes were not merged.
