@@ -13,6 +13,7 @@ DESIGN_JSON := design.json
 GRADE_SETTINGS :=
 TRUNK_ARRIVALS := Planned arrivals
 CELL_FLAVOURS := L
+LAYOUT_PICTURE := runs/layout.png
 else ifeq ($(GRADE),1300)
 LEVEL := vet_engine_1300
 CORE_PERIOD_PS := 769
@@ -20,6 +21,7 @@ DESIGN_JSON := design_1300.json
 GRADE_SETTINGS := flow/grade_1300.tcl
 TRUNK_ARRIVALS := Planned arrivals, vet_engine_1300
 CELL_FLAVOURS := L SL
+LAYOUT_PICTURE := runs/layout_1300.png
 else
 $(error GRADE is 851 or 1300, not '$(GRADE)')
 endif
@@ -229,10 +231,11 @@ reset-x-cases:
 	done
 
 # LAYOUT PICTURE
-# The open tool draws it from the final DEF; runs/layout.png is committed from here
+# The open tool draws it from the final DEF; the picture of each grade is
+# committed from here
 .PHONY: layout-picture
 layout-picture: $(BUILD_DIR)/final/$(TOP).odb flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/final/$(TOP).def IMAGE=runs/layout.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/final/$(TOP).def IMAGE=$(LAYOUT_PICTURE) \
 	  openroad -no_splash -exit flow/picture_routed.tcl > $(BUILD_DIR)/final/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/final/picture.log; exit 1; }
 
