@@ -317,3 +317,57 @@ replace them with real macros of the same footprint and pins before tape-out.
 Their timing and power come from typical-only models, so every figure that
 rests on them (the remap read path, macro power and the IR drop) is an
 estimate.
+
+
+Speed grade vet_engine_1300
+===========================
+
+vet_engine_1300 is the same block for parts that run the controller's clock
+spine at 1.3 GHz: the same RTL, pins, outline, macros, scan chains, resets,
+modes and feed points, with clk_core at 769 ps. It is built with
+``make GRADE=1300`` into ``build/vet_engine_1300/`` and signed off under
+``signoff/vet_engine_1300.toml``. The views carry the same file names as
+those of vet_engine, in ``build/vet_engine_1300/views/``, and the Liberty
+cell is still ``vet_engine``, so the parent picks the grade by the folder it
+reads.
+
+The outside port budgets are those of vet_engine in nanoseconds, so the time
+left inside the block shrinks by the whole 82 ps:
+
+====================================  ==============  ==================
+Item                                  vet_engine      vet_engine_1300
+====================================  ==============  ==================
+clk_core period                       851 ps          769 ps
+Uncertainty, setup and hold           25 and 8 ps     25 and 8 ps
+Request and response outside          340 ps          340 ps
+Channel ports outside                 425 ps          425 ps
+Ring, and every port in shift mode    4 ns on 10 ns   4 ns on 10 ns
+rsp_ready to the response register    486 ps          404 ps
+Channel output, clock to pin          401 ps          319 ps
+Crossing and reset bounds             851 ps          769 ps
+====================================  ==============  ==================
+
+The tree of the grade is built by the same script. On its layout (run D of
+``runs/grade_1300_closure.rst``) the latest clk_core sink is at 376.1 ps at SS
+and 248.7 ps at FF, with 57.6 ps and 38.0 ps of skew, and the trunk plan gives
+the grade's own planned arrivals. The parent balances its spine against these
+figures as for vet_engine.
+
+Timing repair swaps some cells to SLVT on paths that would otherwise fail, at
+most 28% of cells by the specification (8.98% on run D). The hand-off GDS
+therefore holds the kit's SLVT cells beside the LVT ones, and the netlist and
+Liberty views name them. The SLVT cells leak more, which the grade's power
+figure includes.
+
+Sign-off counts 167.2 mW on the workload at TT for the grade (run D, with
+3.32 mW for each 256x64 macro and 2.22 mW for each 64x64 macro at full
+rate), against 154.2 mW for vet_engine. With the same 30 um bump arrays the
+static drop was 1.70% on VDD and 2.30% on VSS, within 3%. Both are
+estimates, because the macros' power rests on typical-only models, and the
+parent must keep its own share of the drop as for vet_engine.
+
+The bench runs both grades with the channel round trips of vet_engine in
+cycles. At 769 ps the 100-cycle round trip of the workload is 76.9 ns, and
+the 85.1 ns round trip of the 851 ps grade's channel would be about 111
+cycles, which no run uses. The 400-cycle run bounds it from above (design
+review, row G4).
