@@ -217,3 +217,43 @@ Known gaps
 - Two pairs of remap macros abut (bank 0 way 1 with bank 1 way 0, and bank 2 way 1 with bank 3 way 0). Each macro grid in such a pair loses the two straps nearest the shared edge to the neighbour's 2.0 um side halo. The bars of those four macros have 4 vias for each net instead of 5, and their ends at the shared edge lie 5.6 um from the nearest via. A side halo of zero keeps the second strap (3.7 um) in a trial of the grid alone, but it has not been taken through routing.
 - The denser macro grid shifts the placement a little, and the clock tree of this layout has a functional insertion delay of 392.8 ps at SS, against the 380 ps limit (``make check_clock``). The latest sinks are in the line buffer band, whose mean arrival rose from 366.0 to 381.8 ps, and the lookup band rose from 353.1 to 366.6 ps.
 - Current density is not checked. The kit gives no limits.
+
+The 1.3 GHz grade
+-----------------
+
+vet_engine_1300 uses the same grid, macro grids and bump arrays, so the same
+``signoff/power_sources.toml`` serves it (the grade's IR stage writes the
+same feed points). Its limits give each 256x64 macro 3.32 mW and each 64x64
+macro 2.22 mW at full rate, the 851 ps figures scaled to 1.3 GHz, and the
+early estimate spreads 100 mW (90 mW scaled alike) by cell area.
+
+The plan expected about 171 mW at TT and about 2.35% on VSS. On the layout of
+run D (``runs/grade_1300_closure.rst``), ``signoff run --only power,ir`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - vet_engine (release 1.0)
+     - vet_engine_1300 (run D)
+   * - power at TT on the workload
+     - 154.2 mW
+     - 167.2 mW
+   * - of it, macros
+     - not recorded here
+     - 112.9 mW
+   * - leakage
+     - not recorded here
+     - 2.3 mW (8.98% of cells SLVT)
+   * - static drop, VDD
+     - 1.89%
+     - 1.70%
+   * - static drop, VSS
+     - 2.12%
+     - 2.30%
+
+The worst points stay at the check-line buffer macros (lane 2 on VDD, lane 6
+on VSS). The VDD figure is lower than vet_engine's at more power because the
+worst point moved from the cell rows to a macro pin. All figures are
+estimates, because the macro power rests on the typical-only SRAM models and
+on the specification's added power per macro.
