@@ -252,8 +252,8 @@ run D (``runs/grade_1300_closure.rst``), ``signoff run --only power,ir`` read:
      - 2.12%
      - 2.30%
 
-The worst points stay at the check-line buffer macros (lane 2 on VDD, lane 6
-on VSS). The VDD figure is lower than vet_engine's at more power because the
-worst point moved from the cell rows to a macro pin. All figures are
+The worst points are at the check-line buffer macros (lane 2 on VDD, lane 6
+on VSS). We have not traced why the VDD figure is lower than vet_engine's at
+more power. All figures are
 estimates, because the macro power rests on the typical-only SRAM models and
 on the specification's added power per macro.
