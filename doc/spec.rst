@@ -303,6 +303,16 @@ Two modes are timed: ``func`` (scan_mode = 0, scan_en = 0) and ``shift``
 clock pin selects clk_scan when scan_mode is set. No other clock is created in
 either mode.
 
+The same RTL is also signed off as a second level, ``vet_engine_1300``, with
+clk_core at 0.769 ns for parts that run the clock spine at 1.3 GHz. Outline,
+pins, macros, scan chains, regions and every cycle count of the interface are
+those of vet_engine, and the port budgets outside the block are the same in
+nanoseconds, so the time inside the block is 82 ps shorter. Its timing is
+closed by synthesis at the shorter period, SLVT cells swapped in by setup
+repair and a setup step in the ECO stage, not by changes to the RTL
+(``runs/grade_1300_closure.rst``). The integration notes list what differs
+at the boundary.
+
 Trunk and regional gates
 ------------------------
 
