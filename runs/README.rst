@@ -357,3 +357,57 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 134,672
      - this table
+   * - vet_engine_1300 first placement, flow of release 1.0, 1bddd93
+     - placement
+     - -152.1
+     - -8,249
+     - not timed
+     - none
+     - not routed
+     - 118,328 synthesized, 64.2%
+     - grade_1300_closure.rst
+   * - vet_engine_1300 run A, flow of release 1.0 to GDS
+     - GDS
+     - -96.9
+     - -545.2
+     - +7.4
+     - none
+     - 0
+     - about 134,700, 68%
+     - grade_1300_closure.rst
+   * - vet_engine_1300 run B, SLVT in setup repair and setup ECO, c34bf5a
+     - GDS; sign-off layout checks pass, +0.3 (sign-off)
+     - -8.3
+     - -22.3
+     - +8.0
+     - none
+     - 0
+     - 134,700, 68.3%, SLVT 5.63%
+     - grade_1300_closure.rst
+   * - vet_engine_1300 run D, repair margin 12 ps, 7a15d28
+     - GDS; sign-off power 167.2 mW, drop 2.30% (estimates)
+     - -0.0
+     - -0.0
+     - +7.4
+     - none
+     - 0
+     - SLVT 8.98%
+     - grade_1300_closure.rst
+   * - lookup, response and router RTL changes (f3034f7, reverted)
+     - GDS at both grades
+     - +2.3 at 769, -32.7 at 851 (margin 0)
+     - 0
+     - +4.7
+     - none
+     - 0
+     - insertion 382.5 ps at 769 (over 380)
+     - grade_1300_closure.rst
+   * - vet_engine at 851 ps on the grades' flow, c34bf5a
+     - GDS and views
+     - +39.3
+     - 0
+     - +3.2
+     - none
+     - 0
+     - views equal to release 1.1's
+     - grade_1300_closure.rst
