@@ -373,7 +373,7 @@ command's record check compares later runs with it.
      - +7.4
      - none
      - 0
-     - about 134,700, 68%
+     - 68% (cell count not recorded)
      - grade_1300_closure.rst
    * - vet_engine_1300 run B, SLVT in setup repair and setup ECO, c34bf5a
      - GDS; sign-off layout checks pass, +0.3 (sign-off)
@@ -382,7 +382,7 @@ command's record check compares later runs with it.
      - +8.0
      - none
      - 0
-     - 134,700, 68.3%, SLVT 5.63%
+     - 134,685, 68%, SLVT 5.63%
      - grade_1300_closure.rst
    * - vet_engine_1300 run D, repair margin 12 ps, 7a15d28
      - GDS; sign-off power 167.2 mW, drop 2.30% (estimates)
@@ -391,7 +391,7 @@ command's record check compares later runs with it.
      - +7.4
      - none
      - 0
-     - SLVT 8.98%
+     - 134,759, 68%, SLVT 8.98%
      - grade_1300_closure.rst
    * - lookup, response and router RTL changes (f3034f7, reverted)
      - GDS at both grades
