@@ -37,7 +37,9 @@ Figures below come from the whole `make signoff` run on a clean checkout of comm
 
 ## Use
 
-The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks, and it fails on any miss that `signoff/pending` does not list. The whole sign-off run (`signoff run signoff/vet_engine.toml -j 6`) took 91 minutes, so it stays outside CI.
+The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs both grades side by side. For vet_engine it runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks. For vet_engine_1300 it runs the lock, design and bench checks at 769 ps, the flow to GDS, the equivalence proofs, the early and layout sign-off checks, the floorplan check and the own checks of the clock tree, gating and threshold mix. It fails on any miss that `signoff/pending` does not list. The whole sign-off run (`signoff run signoff/vet_engine.toml -j 6`) took 91 minutes, so it stays outside CI.
+
+Every target takes `GRADE=1300` for the 1.3 GHz grade, which builds into `build/vet_engine_1300/` with `design_1300.json`, `signoff/vet_engine_1300.toml` and the settings of `flow/grade_1300.tcl` on top of `flow/settings.tcl`. Without it the target serves vet_engine. Both grades can be built side by side from one checkout.
 
 | target | what it does |
 |---|---|
@@ -54,6 +56,10 @@ The test command is `make check`, which `.ci/run` calls after installing what it
 | `make check_floorplan check_clock check-gating check-vt` | the project's own checks of the floorplan, clock tree, clock gating and threshold mix |
 | `make model` | the two Murphi models (outside CI; needs the rumur package) |
 | `make signoff` | the build to GDS, the whole sign-off run and the own checks, failing on any miss that `signoff/pending` does not list (`SIGNOFF_ARGS=--record` or `--release` pass through; needs 60 GB free) |
+| `make grade-design` | `design_1300.json`, generated from `design.json` with the grade's clk_core period and committed; `make check-grade-design` fails where it is out of date |
+| `make mutant-proofs mutant-proofs-cases` | k-induction proofs that survivors 1 and 28 of release 1.1 change no output, and their failures on bad inputs (outside CI) |
+| `make output-hash output-hash-cases` | every output of every cycle of the bench runs folded into a hash, compared between sign-off's mutants and the RTL (outside CI) |
+| `make bench-fault-cases` | the bench against faulty copies of the RTL of release 1.1, each of which a named test must fail (outside CI) |
 | `make worst-paths` | the worst clk_core register-to-register paths of the final layout, setup at SS and hold at FF |
 | `make layout-picture` | `runs/layout.png` from the final DEF |
 
