@@ -27,3 +27,10 @@ set power_macro_mw {fakeram_256x64 3.32 fakeregfile_64x64 2.22}
 # Filling goes by threshold implant, so SLVT cells need SLVT fillers beside them
 lappend filler_cells DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
   DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ECO
+# Sign-off's extraction read a shift-mode scan input path 6.5 ps shorter for
+# hold at FF than the router's (scan_in[2] into the remap LRU flops), so the
+# grade mends every end within 8 ps and pads it to 10 ps
+set eco_hold_trigger 8
+set eco_hold_margin 10
