@@ -411,3 +411,12 @@ command's record check compares later runs with it.
      - 0
      - views equal to release 1.1's
      - grade_1300_closure.rst
+   * - CI rehearsal of both grades, clean checkout of 5cc8d52, empty HOME, 40 min
+     - vet_engine 16 passed, 0 failed; vet_engine_1300 8 passed, 1 failed: sign-off hold in shift mode at FF -1.3 ps (scan_in[2] into a remap LRU flop), mended by the grade's ECO margin in 3cb4477
+     - +7.5 (sign-off, 769)
+     - 0
+     - -1.3 (sign-off, 769 shift FF)
+     - none
+     - 0 (sign-off)
+     - 
+     - grade_1300_closure.rst

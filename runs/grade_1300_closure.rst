@@ -259,3 +259,23 @@ change would lay out and sign off vet_engine again for no gain at 851 ps, so
 the released RTL stays (commit b7cdf7e). The lookup, response queue and
 router changes are kept in the history of the repository as the merge
 f3034f7 and its revert. The tracker changes were not merged.
+
+Hold at sign-off
+----------------
+
+The CI rehearsal on a clean checkout of commit 5cc8d52 ran the layout checks
+of sign-off on the layout of run D. Setup passed at +7.5 ps (the router had
+read -0.0 ps), but hold in shift mode at FF failed at one endpoint:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.001257 ns (at least 0), scan_in[2] to u_lookup.u_remap_cache.lru[1][26]$_DFFE_PP_/SI; 1 of 56424 endpoints miss
+
+The router had read about +5 ps on the same path. Sign-off's extraction put
+that flop's clock 6.3 ps later, on a lookup leaf net of 90 fF. The ECO stage
+of vet_engine mends ends within 3 ps and pads them to 5 ps, which covered the
+1.4 ps gap seen at 851 ps but not this one. The grade now mends every end
+within 8 ps and pads it to 10 ps (commit 3cb4477). The ECO then added 12 more
+delay cells in the two modes, and the router read +8.0 ps of hold in both
+modes and -0.3 ps of setup (a scan input path that the hold cells of shift
+mode lengthen).
