@@ -277,5 +277,6 @@ of vet_engine mends ends within 3 ps and pads them to 5 ps, which covered the
 1.4 ps gap seen at 851 ps but not this one. The grade now mends every end
 within 8 ps and pads it to 10 ps (commit 3cb4477). The ECO then added 12 more
 delay cells in the two modes, and the router read +8.0 ps of hold in both
-modes and -0.3 ps of setup (a scan input path that the hold cells of shift
-mode lengthen).
+modes and -0.3 ps of setup, on a channel read-data input whose port buffer
+hold repair had made an HB1 cell, which the setup ECO could not step down
+without taking hold under 10 ps.
