@@ -26,6 +26,15 @@ reason = "req_addr[5:0] is the byte offset within the 64-byte data line, which t
 # clk_ring and clk_core are asynchronous. Each direction of the command
 # handshake has one toggle, taken through a two-flop synchronizer, and the
 # command words beside it are held from the toggle flip until the next command.
+# The chain end comes first, because the chain is stitched by location and
+# its last ring flop may be one that a later entry names (rn_cmd_payload in
+# the 769 ps layout), whose scheme then does not fit scan_out
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out"]
+reason = "the last flop of the ring-domain scan chain drives scan_out[15], which carries data only in shift mode, where clk_scan clocks both trees; the chain is stitched by location, so its last ring flop changes with the placement"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.ct_cmd_toggle", "u_ring.rn_cmd_toggle"]
@@ -58,12 +67,6 @@ reason = "asynchronous ring reset pin, synchronized in clk_ring"
 scheme = "reset"
 from = ["u_clocking.u_core_reset_sync.stage2", "u_clocking.u_ring_reset_sync.stage2"]
 reason = "each domain's synchronized reset is synchronized again in the other domain, where it clears that side's half of the command handshake"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["scan_out"]
-reason = "the last flop of the ring-domain scan chain drives scan_out[15], which carries data only in shift mode, where clk_scan clocks both trees; the chain is stitched by location, so its last ring flop changes with the placement"
 
 # PORTS
 # The specification gives the scan ports a budget in shift mode only. In
