@@ -280,3 +280,23 @@ delay cells in the two modes, and the router read +8.0 ps of hold in both
 modes and -0.3 ps of setup, on a channel read-data input whose port buffer
 hold repair had made an HB1 cell, which the setup ECO could not step down
 without taking hold under 10 ps.
+
+Crossings at sign-off
+---------------------
+
+The first whole sign-off run of the grade (on a clean clone of commit
+3cb4477) failed the crossing check, and was stopped:
+
+.. code-block:: text
+
+   fail qualified/u_ring.rn_cmd_op: scan_out[15] takes u_ring.rn_cmd_payload with no select, enable or clock gate that follows from a listed synchroniser out of clk_ring
+   fail other/u_ring.*: u_ring.*, scan_out: matches no crossing that an earlier entry has not taken
+
+The ring chain is stitched by location, and in the 769 ps layout it ends on
+an rn_cmd_payload flop. Sign-off gives each crossing to the first entry that
+names it, so the entry of the held command words took the chain end, whose
+scheme does not fit it, before the entry written for the chain end. That
+entry now comes first in ``signoff/vet_engine_common.toml`` (commit 539a0f3),
+and ``signoff run signoff/vet_engine_1300.toml --only crossings`` then
+passed 9 of 9 on the same layout. vet_engine's chain ends on another ring
+flop, which the same entry takes in either order.
