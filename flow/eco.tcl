@@ -20,6 +20,19 @@ proc hold_misses {} {
   return [lsort -unique $names]
 }
 
+# Ends reached from the scan inputs, which have nanoseconds of setup slack
+proc scan_hold_misses {} {
+  set names {}
+  if {$::eco_scan_inputs eq ""} {
+    return $names
+  }
+  foreach path [find_timing_paths -from [get_ports $::eco_scan_inputs] -path_delay min -scenes fast \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::eco_scan_hold_margin] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $names]
+}
+
 proc worst_hold {name} {
   set paths [find_timing_paths -path_delay min -scenes fast -to [endpoint_object $name] -group_path_count 1 \
     -endpoint_path_count 1 -sort_by_slack]
@@ -34,11 +47,14 @@ proc worst_hold {name} {
 # ECO margin; a second cell goes in front of the first only when the largest
 # is not enough.
 proc mend_hold {mode} {
-  global eco_hold_margin eco_delay_cells touched_nets new_cells
+  global eco_hold_margin eco_scan_hold_margin eco_delay_cells touched_nets new_cells
   set block [ord::get_db_block]
   set misses [hold_misses]
-  puts "ECO $mode: [llength $misses] hold endpoints below $::eco_hold_trigger ps at FF"
-  foreach name $misses {
+  set scan_misses [scan_hold_misses]
+  puts "ECO $mode: [llength $misses] hold endpoints below $::eco_hold_trigger ps at FF,\
+    [llength $scan_misses] from the scan inputs below $eco_scan_hold_margin ps"
+  foreach name [lsort -unique [concat $misses $scan_misses]] {
+    set margin [expr {[lsearch -exact $scan_misses $name] >= 0 ? $eco_scan_hold_margin : $eco_hold_margin}]
     set before [worst_hold $name]
     set iterm [$block findITerm $name]
     if {$iterm ne "NULL"} {
@@ -53,13 +69,13 @@ proc mend_hold {mode} {
     set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     set target [endpoint_object $name]
     set slack $before
-    for {set count 0} {$slack < $eco_hold_margin && $count < 3} {incr count} {
+    for {set count 0} {$slack < $margin && $count < 3} {incr count} {
       set cell [insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins $target \
         -location $location -buffer_name eco_hold -net_name eco_hold_net]
       lappend new_cells [get_full_name $cell]
       foreach master [lrange $eco_delay_cells 1 end] {
         set slack [worst_hold $name]
-        if {$slack >= $eco_hold_margin} {
+        if {$slack >= $margin} {
           break
         }
         replace_cell $cell $master

@@ -34,3 +34,10 @@ lappend filler_cells DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75
 # grade mends every end within 8 ps and pads it to 10 ps
 set eco_hold_trigger 8
 set eco_hold_margin 10
+
+# Sign-off then read another scan input path into a remap LRU flop 10.6 ps
+# shorter than the router and missed it by 0.01 ps. The scan inputs have
+# nanoseconds of setup slack in shift mode and 100 ps of outside budget in
+# the functional one, so every end that they reach is padded to 20 ps.
+set eco_scan_inputs scan_in*
+set eco_scan_hold_margin 20

@@ -155,6 +155,8 @@ set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 set eco_hold_margin 5                ;# ps at FF on extracted wires, for pins that miss hold
 set eco_hold_trigger 3               ;# ps at FF, pins below it are mended
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco_scan_inputs {}                ;# ports whose paths get the larger scan hold margin, none at 851 ps
+set eco_scan_hold_margin 5
 set eco_setup_trigger 0              ;# ps at SS, functional endpoints below it get their delay cells trimmed
 set eco_trim_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
