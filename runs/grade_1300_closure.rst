@@ -300,3 +300,27 @@ entry now comes first in ``signoff/vet_engine_common.toml`` (commit 539a0f3),
 and ``signoff run signoff/vet_engine_1300.toml --only crossings`` then
 passed 9 of 9 on the same layout. vet_engine's chain ends on another ring
 flop, which the same entry takes in either order.
+
+Hold of the scan inputs at sign-off
+-----------------------------------
+
+The second whole sign-off run (clean clone of commit 539a0f3) passed every
+check that it reached in 34 minutes (placement, size, structure, grid,
+design, crossings, equivalence, LVS, macros, parasitics, electrical,
+corners, bench, RTL, coverage and power), but failed hold again, by 0.01 ps:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -9e-06 ns (at least 0), scan_in[1] to u_lookup.u_remap_cache.lru[1][21]$_DFFE_PP_/SI; 1 of 56424 endpoints miss, by 9e-06 ns in all
+
+The router read +13.0 ps in func and about +10.6 ps in shift on that path,
+so sign-off read it about 10.6 ps shorter. Both misses were scan inputs into
+the heads of chains in the remap cache's LRU flops, on the same lookup leaf
+nets. The scan inputs have nanoseconds of setup slack in shift mode and a
+100 ps outside budget in the functional one, so the grade's ECO now pads
+every end that a scan input reaches to 20 ps (``eco_scan_inputs`` and
+``eco_scan_hold_margin``, commit 57ece93), instead of raising the margin of
+every end, which would have cost setup on the channel read-data inputs. The
+ECO then padded 8 ends in func and 2 more in shift, and the router read
++8.0 ps of hold in both modes and -0.0 ps of setup. The run was stopped and
+started again on that commit.
