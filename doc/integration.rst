@@ -366,6 +366,14 @@ static drop was 1.70% on VDD and 2.30% on VSS, within 3%. Both are
 estimates, because the macros' power rests on typical-only models, and the
 parent must keep its own share of the drop as for vet_engine.
 
+The grade's Liberty models are timed from the same model copy of the
+functional SDC, at 769 ps. At SS they give req_valid a setup of -63.2 ps and
+ch0_rd_valid -139.3 ps against the clock pin, and 575.9 ps from the clock
+to rsp_valid and 518.5 ps to ch0_cmd_valid (``make GRADE=1300 views
+views-read`` on the layout of commit 57ece93). Every view of the grade was
+read back as for vet_engine, and the LEF is byte for byte the LEF of
+vet_engine.
+
 The bench runs both grades with the channel round trips of vet_engine in
 cycles. At 769 ps the 100-cycle round trip of the workload is 76.9 ns, and
 the 85.1 ns round trip of the 851 ps grade's channel would be about 111
