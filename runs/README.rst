@@ -420,3 +420,21 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 
      - grade_1300_closure.rst
+   * - vet_engine_1300 whole sign-off: ``make signoff GRADE=1300 SIGNOFF_ARGS=--record`` on a clean clone of 57ece93, 2026-12-25 15:29 to 17:07
+     - GDS, every sign-off check; SIGNOFF FAIL, 26 passed, gatesim 23 of 24 (one run one cycle over the bench's answer bound); own checks 10 of 11 pass
+     - +7.5 (sign-off)
+     - 0
+     - +2.4 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 118,312 synthesized, 134,778 placed, 68.2%, SLVT 8.98%
+     - release_1.2.rst
+   * - vet_engine_1300, first and second whole runs on 3cb4477 and 539a0f3, stopped
+     - crossings failed on the ring chain's end (entry order), then hold failed by 0.01 ps on a scan input
+     - +7.5 (sign-off)
+     - 0
+     - -0.01 (sign-off, shift FF)
+     - none
+     - 0
+     - 
+     - grade_1300_closure.rst

@@ -1,0 +1,216 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 brings the 1.3 GHz grade, vet_engine_1300, beside vet_engine.
+Both grades are built from commit 57ece93
+(57ece93dd0686fae65515561e8a1c34f02484d12). The RTL, the testbench and the
+sign-off limits of vet_engine are those of release 1.1. The functional SDC
+takes the clk_core period from the grade, the flow has steps that only the
+grade uses (SLVT cells in setup repair, a repair margin, a setup step and
+wider hold margins in the ECO), and the sign-off configuration of both grades
+shares one common file. Later commits change only records and documents.
+
+vet_engine_1300
+---------------
+
+``make signoff GRADE=1300 SIGNOFF_ARGS=--record PNR_THREADS=8`` on a clean
+clone of 57ece93 with an empty build folder under /var/cache, with an empty
+HOME (2026-12-25, 15:29 to 17:07 UTC: GDS from the empty build folder in 6 minutes, sign-off 91 minutes, own checks 1 minute):
+
+The run ended SIGNOFF FAIL on gate-level simulation alone. 26 checks
+passed, lock was not applicable in a clone outside the project's own folder,
+and frozen, antenna, rebuilt, levels, faults and record (written, not
+compared, with ``--record``) were not applicable. The own checks passed 10
+of 11 (the 11th is the sign-off run).
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 2544 s
+           fail final/test=backpressure,write_credits: fails from seed3: BENCH FAIL with 1 errors, after: ERROR cycle 23613: read of line 0000400449 answered 88 cycles after its request while port 1 waited for write-beat credits, limit 87
+   PASS  slack        36 of 36 items passed, 944 s
+   PASS  clocks       13 of 13 items passed, 5481 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_accepted_per_kcycle=996 bench_hit_to_channel_cycles=8 bench_repeat_accepted_per_kcycle=998 synth_cells=1.1831e+05 die_area_um2=41770 core_area_um2=40888 cell_area_um2=20173 wire_length_um=1.1089e+06 power_mw=167.22 period_ns=0.769 setup_slack_ns=0.007488 hold_slack_ns=0.0024 timed_endpoints=1.1549e+05 exceptions=10 excepted_endpoints=472 max_delays_ns=0.769
+   SIGNOFF FAIL vet_engine_1300 (not signed off): 26 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   10 passed, 1 failed
+
+Every other check passed: setup, hold, recovery and removal in both modes at
+all three corners, clocks and port register skew, electrical rules, the
+constraint checks, DRC and LVS with the SLVT cells in, power and drop,
+crossings, equivalence, the bench at 769 ps, coverage and mutants (26 of 30
+with the extra bench, 18 of 20 in control).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - vet_engine_1300
+   * - setup slack, func SS / TT / FF
+     - +7.5 / +96.8 / +142.6 ps
+   * - hold slack, func SS / TT / FF
+     - +27.9 / +14.9 / +3.9 ps
+   * - hold slack, shift SS / TT / FF
+     - +27.9 / +13.5 / +2.4 ps
+   * - clock latency, skew, port register skew, clock slew
+     - 392.1 ps (clk_ring), 54.4 ps, 35.7 ps, 32.4 ps
+   * - power at TT, of it leakage (estimate)
+     - 167.2 mW, 2.3 mW
+   * - static drop (estimate)
+     - 1.70% VDD, 2.30% VSS
+   * - synthesized cells, placed cells, utilization
+     - 118,312, 134,778, 68.2%
+   * - coverage, lines and branches
+     - 98.6%, 97.8%
+   * - DRC, router violations
+     - 0, 0
+
+The own checks on the same build:
+
+.. code-block:: text
+
+   func  slow clk_core 27224 sinks, insertion 376.1 ps at u_router.rt_lk_tfill_data\[22\]$_DFFE_PP_/CLK, skew 57.6 ps
+   func  fast clk_core 27224 sinks, insertion 248.7 ps, skew 38.0 ps
+   PASS clock tree
+   check_gating: PASS: 98.43% of flip-flops gated (at least 90%)
+   check_vt: PASS: SLVT 8.98% of cells (at most 28%)
+   SCAN SHIFT PASS 16 chains, 5570 cycles, seed 1
+
+The gate-level failure is one run of 24: the final netlist from random start
+3. The synthesized netlist from the same start passed that run, and so did
+both netlists from the other starts and the RTL, with the slowest answer at
+82 to 85 cycles. The bench takes the limit from the same requests on an idle
+engine, plus the 6 cycles of jitter that its channel model adds. A netlist
+that differs from the synthesized one only by scan, buffers and repair can
+change the answer time only through a state that reset leaves to the random
+start, so some state on the answer path is not set by reset, or the idle
+measurement itself depends on such a state. This was not traced in this
+release. The RTL and the bench are those of release 1.1, whose 24 gate-level
+runs at 851 ps passed. The item stands in ``signoff/pending`` with its
+figure, so a later run of the same commit would end SIGNOFF OPEN, not PASS.
+
+``runs/signoff.csv`` holds the figures of this run for vet_engine_1300, next
+to those of vet_engine.
+
+vet_engine
+----------
+
+The whole sign-off run of vet_engine was not repeated on 57ece93 in this
+release, because a run takes about 90 minutes and one run fits the machine
+at a time. One was started on the same clone after the grade's run and
+stopped within seconds, to leave the machine to the CI rehearsal. Its inputs are shown unchanged instead: ``make final views`` on
+the flow of commit c34bf5a (the grades' flow, with every step that 57ece93
+adds for the grade switched off at 851 ps) wrote views equal to release
+1.1's, and the final netlist of 57ece93's flow at 851 ps has the same
+SHA-256 (26cea4cb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1, size and SHA-256 start
+     - grades' flow at 851 ps
+   * - vet_engine.gds
+     - 200,748,424, a8d355d4
+     - 200,748,424, 90cbe042 (equal with the header dates zeroed: 295aca4b)
+   * - vet_engine.lef
+     - 415,652, b54fa9ec
+     - same
+   * - vet_engine.v
+     - 32,884,624, 26cea4cb
+     - same
+   * - vet_engine_slow.lib
+     - 6,751,175, 2fc2ee5f
+     - same
+   * - vet_engine_typical.lib
+     - 6,748,796, 90b100b6
+     - same
+   * - vet_engine_fast.lib
+     - 6,910,820, 6920d9f3
+     - same
+   * - vet_engine_slow.spef (and typical, fast)
+     - 201,900,684, d42a31ab
+     - same
+   * - vet_engine_func.sdc
+     - 1,187,446, f9d89848
+     - same
+   * - vet_engine_shift.sdc
+     - 3,338,245, f42b01da
+     - same
+
+The hand-off SDC of the functional mode is written by the timer from the
+constraints as read, so its equality shows that the functional SDC, which
+now reads its period from the grade, comes out as release 1.0's at 851 ps.
+Only the GDS differs, in its BGNLIB and BGNSTR dates.
+
+Release runs
+------------
+
+Neither grade's release run (``SIGNOFF_ARGS=--release``) was made for 1.2.
+vet_engine's would repeat release 1.1's, whose only failure was the mutant
+check of the main bench (23 of 30, bar 26), since the RTL and the bench are
+the same. vet_engine_1300 has the same RTL and bench, so its release run
+would meet the same mutant bar.
+
+Views of vet_engine_1300
+------------------------
+
+``make GRADE=1300 views views-read`` on the layout of 57ece93 wrote and read
+every view. The LEF is byte for byte vet_engine's (same outline and pins).
+The netlist holds 265,830 instances, SLVT cells among them.
+
+.. code-block:: text
+
+   READ sdc_func setup slack slow 1.0, typical 96.1, fast 143.6; hold slack slow 28.0, typical 15.2, fast 6.4 ps; unconstrained endpoints 0
+   READ sdc_shift setup slack slow 5145.0, typical 5364.2, fast 5479.7; hold slack slow 28.0, typical 14.7, fast 5.2 ps; unconstrained endpoints 0
+   READ gds top vet_engine, 223.560 x 186.840 um (as the LEF, 223.560 x 186.840), 235 cells, black boxes fakeram_256x64 x8, fakeregfile_64x64 x8
+
+These are the timer's figures on the final stage's parasitics, not
+sign-off's.
+
+Worst paths of vet_engine_1300
+------------------------------
+
+``make GRADE=1300 worst-paths`` on the same layout, the router's extraction,
+clk_core register to register:
+
+.. code-block:: text
+
+   setup, mode func, corner slow, clk_core register to register, router's extraction, ps
+
+   1  slack +1.0
+      from  u_tracker.e5_op[0]$_DFFE_PP_ (SDFHx4_ASAP7_75t_L)
+      to    u_line_buffer.g_lane[1].u_lane.u_macro/wen_in (fakeregfile_64x64)
+      38 pins on the data path
+        451.3  u_tracker.e5_op[0]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L)
+        451.4  u_tracker._057382_/A (INVx1_ASAP7_75t_SL)
+        466.1  u_tracker._057382_/Y (INVx1_ASAP7_75t_SL)
+           ...
+        983.1  rebuffer19681/A (BUFx6f_ASAP7_75t_SL)
+       1008.5  rebuffer19681/Y (BUFx6f_ASAP7_75t_SL)
+       1033.0  u_line_buffer.g_lane[1].u_lane.u_macro/wen_in (fakeregfile_64x64)
+
+   2  slack +1.9
+      from  u_tracker.slot_waiting[172]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_L)
+      to    u_tracker.handover_to[2]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_L)
+      24 pins on the data path
+        505.4  u_tracker.slot_waiting[172]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        509.0  u_tracker._073798_/D (AND4x1_ASAP7_75t_L)
+        612.6  u_tracker._073798_/Y (AND4x1_ASAP7_75t_L)
+           ...
+       1051.9  u_tracker._102824_/B (AO21x1_ASAP7_75t_SL)
+
+   hold, mode func, corner fast, clk_core register to register, router's extraction, ps
+
+   1  slack +8.0
+      from  u_tracker.srv_words[3]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L)
+      to    u_tracker.srv_word_mask[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+      2 pins on the data path
+        241.1  u_tracker.srv_words[3]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        241.2  u_tracker.srv_word_mask[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
+   2  slack +8.1
+      from  u_router.g_port[1].u_port.staging_high[190]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L)
+      to    u_router.g_port[1].u_port.staging_high[253]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+      2 pins on the data path
+        244.7  u_router.g_port[1].u_port.staging_high[190]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
