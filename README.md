@@ -2,38 +2,49 @@
 
 vet_engine is the virtualized-ECC translation engine of one HBM channel in a GPU memory controller. For every read or write of a 64-byte data line it finds the check line that holds the line's 64-bit check word, orders the access against others to the same check line, and moves whole check lines over four credit-based channel ports, one per channel group of the stack. A remap cache in eight SRAM macros maps data pages to check pages, a 64-slot tracker with a 64-line check-line buffer merges check words, and a migration sequencer moves check pages between channel groups under a page lock. Configuration and migration commands arrive on a daisy-chained register ring on their own clock.
 
-The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 134,672 cells at 68.4% utilization, with decap and filler cells in the rest of the rows.
+The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 134,672 cells at 68.4% utilization, with decap and filler cells in the rest of the rows. The same RTL is a second sign-off level, vet_engine_1300, with clk_core at 769 ps for parts that run the controller's clock spine at 1.3 GHz (`make GRADE=1300`, picture in `runs/layout_1300.png`). It keeps the outline, pins, macros, scan chains, clock tree and every cycle count of the interface, and is closed by synthesis at the shorter period, SLVT cells swapped in by setup repair, a repair margin and a setup and hold ECO, with no change to the RTL (`runs/grade_1300_closure.rst`).
 
-![Routed layout: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
+![Routed layout of vet_engine: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (release 1.0, 2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). **The release runs of 1.0 and 1.1 fail sign-off's mutant check, so neither release passes the release bars.** Release 1.1 is commit b95587b (`runs/release_1.1.rst`), with the RTL, constraints and flow of 1.0 and a stronger testbench. `make signoff SIGNOFF_ARGS=--release` on a clean clone of it (2026-12-25, 08:50 to 10:15 UTC) rebuilt the layout with every figure of 1.0, the record check passed against `runs/signoff.csv`, and the run ended SIGNOFF FAIL with 28 checks passed and the mutant check failed: at a release only the main bench counts, and it catches 23 of 30 over all modules (bar 26). The ordinary run also counts the extra bench, whose checkers bind to the clock gate cells and SRAM macros, and catches 27 of 30. Sign-off does not let the main bench reach inside the design, and six of its seven survivors change no output in any cycle (`runs/mutants.rst`), so the miss stands in `signoff/pending` under its own key. `make views views-read` on that build gave the views of 1.0 again. A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (release 1.0, 2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). Its RTL, constraints and layout are unchanged since: the functional SDC now takes its period from the grade, and the flow steps added for vet_engine_1300 do nothing at 851 ps, so `make views` on the current flow wrote the netlist, LEF, Liberty, SPEF and both SDC files of release 1.1 byte for byte, and its GDS apart from the header dates (`runs/release_1.2.rst`). The whole sign-off run of vet_engine was not repeated on the current commit.
+
+**vet_engine_1300 is not signed off.** `make signoff GRADE=1300` on a clean clone of commit 57ece93 (2026-12-25, 15:29 to 17:07 UTC) passed every check but one: setup at +7.5 ps and hold at +2.4 ps in both modes at all corners, clocks, DRC and LVS with the SLVT cells in, power and drop, crossings, equivalence, the bench at 769 ps, coverage and mutants, and every own check. Gate-level simulation failed 1 of its 24 runs: on the final netlist, from one random start, one read was answered 88 cycles after its request while a port waited for write-beat credits, against the bench's bound of 87. The synthesized netlist and the RTL pass the same run, so the answer time depends on a state that reset leaves to the start. It is not yet traced and stands in `signoff/pending` (`runs/release_1.2.rst`). The grade's first placement with the flow of release 1.0 reached -152 ps; the records of its closure, and of RTL changes that were tried and not taken, are in `runs/grade_1300_closure.rst`.
+
+**The release runs of 1.0 and 1.1 fail sign-off's mutant check, so neither release passes the release bars.** At a release only the main bench counts, and it catches 23 of 30 over all modules (bar 26). The ordinary run also counts the extra bench, whose checkers bind to the clock gate cells and SRAM macros, and catches 27 of 30. Sign-off does not let the main bench reach inside the design, six of its seven survivors change no output in any cycle, and 1 and 28 are proved equivalent by `make mutant-proofs` while sign-off's own proofs of them end at its time limit (`runs/mutants.rst`), so the miss stands in `signoff/pending` under its own key. A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures below come from the whole `make signoff` run on a clean checkout of commit 30ea188, release 1.0 (2026-12-24, 22:59 to 00:44 UTC): the flow's own reports, the project's checks and the sign-off command on that layout (`runs/signoff_record.rst`), unless a row names another source. The release run of 1.1 (commit b95587b, 2026-12-25) and the earlier whole run on commit e82a373 built the same layout and gave every figure the same. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
+Figures of vet_engine come from the whole `make signoff` run on a clean checkout of commit 30ea188, release 1.0 (`runs/signoff_record.rst`), unless a row names another source; the release run of 1.1 rebuilt the same layout with every figure the same. Figures of vet_engine_1300 come from its whole `make signoff` run on a clean clone of commit 57ece93 and the own checks of that run (`runs/release_1.2.rst`); router figures and the planned arrivals are those of the same layout. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
-| target | limit | result | source |
-|---|---|---|---|
-| setup at SS, func and shift (sign-off, extracted) | slack at least 0, clk_core at 851 ps | +47.2 ps func (rsp_ready into the response FIFO's read pointer), +5.53 ns shift | sign-off |
-| hold at FF, func and shift (sign-off) | at least 0 | +5.2 ps func, +4.1 ps shift | sign-off |
-| setup and hold, router's own extraction | at least 0 | +39.3 ps SS, +3.2 ps FF func, +3.3 ps FF shift | `make final` |
-| clk_core insertion delay, flops and macros | at most 380 ps | 372.8 ps SS and 248.9 ps FF in func; clk_scan in shift 394.2 ps SS, 259.9 ps FF (reported, not bounded) | `make check_clock` |
-| clk_core skew | at most 60 ps | 52.9 ps SS, 36.5 ps FF; clk_scan in shift 52.9 ps SS, 51.5 ps FF | `make check_clock` |
-| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 18.7 ps (buffer mean, SS) | `make check_clock`, `doc/trunk_plan.rst` |
-| flops behind clock gates | at least 90% | 98.43% (27,168 of 27,602) | `make check-gating` |
-| SLVT share of cells | at most 28% | 0% | `make check-vt` |
-| sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | bench (sign-off) |
-| sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 998 | bench (sign-off) |
-| remap hit to channel port | at most 9 cycles | 8 | bench (sign-off) |
-| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.89% VDD, 2.12% VSS at 154.2 mW (estimate, typical-only macro models) | sign-off |
-| starting utilization, outline 1.2:1 | 63% | 62.9%, core 221.40 x 184.68 um | floorplan stage |
-| die area, outline frozen at RTL freeze | at most 41,770 um2 | 41,769.9 um2 (223.560 x 186.840 um) | sign-off goals |
-| synthesized cells at 64 slots | about 80,000 planned | 117,783 (planned size corrected in `doc/spec.rst`) | synthesis, sign-off |
-| router DRC, overflow | none | 0 markers, no overflow | `make final`, sign-off routing |
-| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
-| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | the main bench alone, which is what a release counts: 23 of 30 and 18 of 20 (release run of 1.1, fails); with the extra bench 27 of 30 and 18 of 20 (commit 2e0e943); on a second draw the main bench 26 of 30 | sign-off |
-| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, each of the 2,127 crossings counted taken by an entry | sign-off |
+| target | limit | vet_engine (851 ps) | vet_engine_1300 (769 ps) | source |
+|---|---|---|---|---|
+| setup at SS, func and shift (sign-off, extracted) | slack at least 0 at the grade's period | +47.2 ps func (rsp_ready into the response FIFO's read pointer), +5.53 ns shift | +7.5 ps func, +5.61 ns shift | sign-off |
+| hold at FF, func and shift (sign-off) | at least 0 | +5.2 ps func, +4.1 ps shift | +3.9 ps func, +2.4 ps shift | sign-off |
+| setup and hold, router's own extraction | at least 0 | +39.3 ps SS, +3.2 ps FF func, +3.3 ps FF shift | -0.0 ps SS, +8.0 ps FF func, +8.0 ps FF shift | `make final` |
+| clk_core insertion delay, flops and macros | at most 380 ps | 372.8 ps SS and 248.9 ps FF in func; clk_scan in shift 394.2 ps SS, 259.9 ps FF (reported, not bounded) | 376.1 ps SS and 248.7 ps FF in func; clk_scan in shift 397.6 ps SS, 259.7 ps FF | `make check_clock` |
+| clk_core skew | at most 60 ps | 52.9 ps SS, 36.5 ps FF; clk_scan in shift 52.9 ps SS, 51.5 ps FF | 57.6 ps SS, 38.0 ps FF; clk_scan in shift 57.6 ps SS, 48.3 ps FF | `make check_clock` |
+| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 18.7 ps (buffer mean, SS) | all within the grade's plan, worst 23.0 ps (buffer mean, SS) | `make check_clock`, `doc/trunk_plan.rst` |
+| flops behind clock gates | at least 90% | 98.43% (27,168 of 27,602) | 98.43% | `make check-gating` |
+| SLVT share of cells | at most 28% | 0% | 8.98% (by setup repair; 2.3 mW of leakage) | `make check-vt` |
+| sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | 996 | bench (sign-off) |
+| sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 998 | 998 | bench (sign-off) |
+| remap hit to channel port | at most 9 cycles | 8 | 8 | bench (sign-off) |
+| power at TT on the workload | reported | 154.2 mW (estimate) | 167.2 mW (estimate) | sign-off |
+| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.89% VDD, 2.12% VSS (estimate, typical-only macro models) | 1.70% VDD, 2.30% VSS (estimate) | sign-off |
+| starting utilization, outline 1.2:1 | 63% | 62.9%, core 221.40 x 184.68 um | 64.2%, same core | floorplan stage |
+| die area, outline frozen at RTL freeze | at most 41,770 um2 | 41,769.9 um2 (223.560 x 186.840 um) | 41,769.9 um2 | sign-off goals |
+| synthesized cells at 64 slots | about 80,000 planned | 117,783 (planned size corrected in `doc/spec.rst`) | 118,312 | synthesis, sign-off |
+| router DRC, overflow | none | 0 markers, no overflow | 0 markers, no overflow | `make final`, sign-off routing |
+| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
+| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | 98.6% of lines, 97.8% of branches | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | the main bench alone, which is what a release counts: 23 of 30 and 18 of 20 (release run of 1.1, fails); with the extra bench 27 of 30 and 18 of 20 | 26 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 22 of 30 (vet_engine's draw gives 23) | sign-off |
+| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, each of the 2,127 crossings counted taken by an entry | passes, 2,127 crossings | sign-off |
+## Open items
+
+- Function: the release bar of the mutant check (the main bench alone catches 23 of 30 at 851 ps and 22 of 30 at 769 ps, bar 26; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The bench has no run at the 111-cycle round trip that the 85.1 ns channel gives at 769 ps (design review, row G4).
+- Gate-level simulation of vet_engine_1300: one run of 24 answers a read one cycle over the bench's bound, from one random start of the final netlist, not yet traced (`signoff/pending`).
+- Sign-off of release 1.2: the whole run of vet_engine was not repeated on the release commit (its views equal release 1.1's), and neither grade's release run (`SIGNOFF_ARGS=--release`) was made (`runs/release_1.2.rst`).
+- Thin margins of vet_engine_1300, met: setup +7.5 ps and hold +2.4 ps at sign-off, skew 57.6 of 60 ps, insertion 376.1 of 380 ps, the buffer region's mean 23.0 of 25 ps from the plan. vet_engine keeps +47.2 ps, 52.9 ps and 372.8 ps.
 
 ## Use
 
