@@ -77,17 +77,19 @@ The own checks on the same build:
    SCAN SHIFT PASS 16 chains, 5570 cycles, seed 1
 
 The gate-level failure is one run of 24: the final netlist from random start
-3. The synthesized netlist from the same start passed that run, and so did
-both netlists from the other starts and the RTL, with the slowest answer at
-82 to 85 cycles. The bench takes the limit from the same requests on an idle
-engine, plus the 6 cycles of jitter that its channel model adds. A netlist
-that differs from the synthesized one only by scan, buffers and repair can
-change the answer time only through a state that reset leaves to the random
-start, so some state on the answer path is not set by reset, or the idle
-measurement itself depends on such a state. This was not traced in this
-release. The RTL and the bench are those of release 1.1, whose 24 gate-level
-runs at 851 ps passed. The item stands in ``signoff/pending`` with its
-figure, so a later run of the same commit would end SIGNOFF OPEN, not PASS.
+3. The bench takes the limit from the same requests on an idle engine, plus
+the 6 cycles of jitter that its channel model adds, and the other runs
+answered within 82 to 85 cycles. The random start fills every variable of
+the design and the bench and reseeds the bench's random numbers, so the
+traffic of a run depends on the netlist too: the synthesized netlist's run
+from the same start took 166 requests in the traffic phase of port 2, where
+the final netlist's took 122. The failing traffic is therefore one that no
+other run makes, and the read that exceeded the bound by one cycle may show
+a bound that is too tight for that traffic or a real delay of the design.
+This was not traced in this release. The RTL and the bench are those of
+release 1.1, whose 24 gate-level runs at 851 ps passed. The item stands in
+``signoff/pending`` with its figure, so a later run of the same commit would
+end SIGNOFF OPEN, not PASS.
 
 ``runs/signoff.csv`` holds the figures of this run for vet_engine_1300, next
 to those of vet_engine.
