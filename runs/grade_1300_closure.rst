@@ -324,3 +324,40 @@ every end, which would have cost setup on the channel read-data inputs. The
 ECO then padded 8 ends in func and 2 more in shift, and the router read
 +8.0 ps of hold in both modes and -0.0 ps of setup. The run was stopped and
 started again on that commit.
+
+Result
+------
+
+The third whole run (clean clone of commit 57ece93) passed every check of
+timing and layout: setup +7.5 ps (func, SS), hold +3.9 ps (func, FF) and
++2.4 ps (shift, FF), 54.4 ps of clock skew and 35.7 ps of port register skew
+by sign-off's count, DRC and LVS clean. It failed one gate-level run of 24,
+which ``runs/release_1.2.rst`` describes and ``signoff/pending`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first placement (flow of 1.0)
+     - run A (flow of 1.0)
+     - release 1.2 (57ece93)
+   * - setup WNS, router
+     - -152.1 (placement)
+     - -96.9
+     - -0.0
+   * - setup WNS, sign-off
+     - not run
+     - not run
+     - +7.5
+   * - hold, sign-off, worst mode
+     - not run
+     - not run
+     - +2.4 (shift FF)
+   * - SLVT share
+     - 0%
+     - 0%
+     - 8.98%
+   * - insertion SS, skew SS
+     - not built
+     - 373.6, 56.2
+     - 376.1, 57.6
