@@ -103,6 +103,31 @@ sim-gates: $(SIM_GATES_DIR)/obj/Vvet_tb
 model:
 	$(MAKE) -C model/murphi
 
+# RANDOM STARTS OF THE BENCH
+# One bench run from many random starts of every variable, as the gate-level
+# runs of sign-off make them, on the RTL (outside CI)
+RANDOM_DIR := $(BUILD_DIR)/sim_random
+RANDOM_TEST ?= backpressure,write_credits
+RANDOM_SEEDS ?= $(shell seq 1 24)
+
+$(RANDOM_DIR)/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) | $(DESIGN_JSON)
+	@mkdir -p $(RANDOM_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique --top-module vet_tb \
+	  -Mdir $(RANDOM_DIR)/obj $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) \
+	  $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"]))) > $(RANDOM_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(RANDOM_DIR)/build.log; exit 1; }
+
+.PHONY: sim-random
+sim-random: $(RANDOM_DIR)/obj/Vvet_tb
+	@period=$$($(call BENCH_QUERY,d["clocks"][0]["period_ns"])); status=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(RANDOM_DIR)/seed$$seed.log; \
+	  $< +verilator+seed+1 +test=$(RANDOM_TEST) +period_ns=$$period +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict seed $$seed: $$(grep -h '^FIGURE\|slowest\|^ERROR' $$log | head -n 3 | tr '\n' ' ')"; \
+	done; exit $$status
+
 # GRADE DESIGN FILE
 # design_1300.json is design.json with the 1.3 GHz grade's clk_core period. It
 # is generated here and committed, because sign-off reads it from the checkout;

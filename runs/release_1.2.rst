@@ -86,8 +86,15 @@ from the same start took 166 requests in the traffic phase of port 2, where
 the final netlist's took 122. The failing traffic is therefore one that no
 other run makes, and the read that exceeded the bound by one cycle may show
 a bound that is too tight for that traffic or a real delay of the design.
-This was not traced in this release. The RTL and the bench are those of
-release 1.1, whose 24 gate-level runs at 851 ps passed. The item stands in
+``make GRADE=1300 sim-random`` runs the same bench test on the RTL from
+24 random starts, as the gate-level runs make them. All 24 passed at
+769 ps, and again at 851 ps with the same figures, with the slowest such
+read answered in 81 to 87 cycles against the limit of 87 (start 6 at the
+limit). The bound therefore sits at the tail of the design's answer time at
+both grades, and one cycle more is within reach of some traffic. Whether the
+interface's bound or the design is at fault was not traced in this release.
+The RTL and the bench are those of release 1.1, whose 24 gate-level runs at
+851 ps passed. The item stands in
 ``signoff/pending`` with its figure, so a later run of the same commit would
 end SIGNOFF OPEN, not PASS.
 

@@ -8,7 +8,7 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 **vet_engine is signed off in both modes at both corners.** `make signoff` on a clean checkout of commit 30ea188 (release 1.0, 2026-12-24, 22:59 to 00:44 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, and every own check passed (`runs/signoff_record.rst`). Its RTL, constraints and layout are unchanged since: the functional SDC now takes its period from the grade, and the flow steps added for vet_engine_1300 do nothing at 851 ps, so `make views` on the current flow wrote the netlist, LEF, Liberty, SPEF and both SDC files of release 1.1 byte for byte, and its GDS apart from the header dates (`runs/release_1.2.rst`). The whole sign-off run of vet_engine was not repeated on the current commit.
 
-**vet_engine_1300 is not signed off.** `make signoff GRADE=1300` on a clean clone of commit 57ece93 (2026-12-25, 15:29 to 17:07 UTC) passed every check but one: setup at +7.5 ps and hold at +2.4 ps in both modes at all corners, clocks, DRC and LVS with the SLVT cells in, power and drop, crossings, equivalence, the bench at 769 ps, coverage and mutants, and every own check. Gate-level simulation failed 1 of its 24 runs: on the final netlist, from one random start, one read was answered 88 cycles after its request while a port waited for write-beat credits, against the bench's bound of 87. The random start also reseeds the bench, so that traffic occurs in no other run, and whether the bound or the design is at fault is not yet traced. The item stands in `signoff/pending` (`runs/release_1.2.rst`). The grade's first placement with the flow of release 1.0 reached -152 ps; the records of its closure, and of RTL changes that were tried and not taken, are in `runs/grade_1300_closure.rst`.
+**vet_engine_1300 is not signed off.** `make signoff GRADE=1300` on a clean clone of commit 57ece93 (2026-12-25, 15:29 to 17:07 UTC) passed every check but one: setup at +7.5 ps and hold at +2.4 ps in both modes at all corners, clocks, DRC and LVS with the SLVT cells in, power and drop, crossings, equivalence, the bench at 769 ps, coverage and mutants, and every own check. Gate-level simulation failed 1 of its 24 runs: on the final netlist, from one random start, one read was answered 88 cycles after its request while a port waited for write-beat credits, against the bench's bound of 87. The random start also reseeds the bench, so that traffic occurs in no other run. The RTL from 24 random starts passes at both periods with the slowest such read at 81 to 87 cycles, so the bound sits at the tail of the design's answer time, and whether the bound or the design is at fault is not yet traced. The item stands in `signoff/pending` (`runs/release_1.2.rst`). The grade's first placement with the flow of release 1.0 reached -152 ps; the records of its closure, and of RTL changes that were tried and not taken, are in `runs/grade_1300_closure.rst`.
 
 **The release runs of 1.0 and 1.1 fail sign-off's mutant check, so neither release passes the release bars.** At a release only the main bench counts, and it catches 23 of 30 over all modules (bar 26). The ordinary run also counts the extra bench, whose checkers bind to the clock gate cells and SRAM macros, and catches 27 of 30. Sign-off does not let the main bench reach inside the design, six of its seven survivors change no output in any cycle, and 1 and 28 are proved equivalent by `make mutant-proofs` while sign-off's own proofs of them end at its time limit (`runs/mutants.rst`), so the miss stands in `signoff/pending` under its own key. A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
@@ -71,6 +71,7 @@ Every target takes `GRADE=1300` for the 1.3 GHz grade, which builds into `build/
 | `make mutant-proofs mutant-proofs-cases` | k-induction proofs that survivors 1 and 28 of release 1.1 change no output, and their failures on bad inputs (outside CI) |
 | `make output-hash output-hash-cases` | every output of every cycle of the bench runs folded into a hash, compared between sign-off's mutants and the RTL (outside CI) |
 | `make bench-fault-cases` | the bench against faulty copies of the RTL of release 1.1, each of which a named test must fail (outside CI) |
+| `make sim-random` | one bench test (`RANDOM_TEST`) on the RTL from 24 random starts, as the gate-level runs of sign-off make them (outside CI) |
 | `make worst-paths` | the worst clk_core register-to-register paths of the final layout, setup at SS and hold at FF |
 | `make layout-picture` | `runs/layout.png` from the final DEF |
 
