@@ -438,3 +438,12 @@ command's record check compares later runs with it.
      - 0
      - 
      - grade_1300_closure.rst
+   * - CI rehearsal of both grades, clean checkout of 73143cd, empty HOME, 40 min
+     - vet_engine 16 passed, 0 failed; vet_engine_1300 9 passed, 0 failed; nothing open
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 
+     - this table
