@@ -128,6 +128,29 @@ sim-random: $(RANDOM_DIR)/obj/Vvet_tb
 	  echo "$$verdict seed $$seed: $$(grep -h '^FIGURE\|slowest\|^ERROR' $$log | head -n 3 | tr '\n' ' ')"; \
 	done; exit $$status
 
+# ANSWER TRACE
+# The bench with trace prints at the request, response and channel ports, run
+# on the RTL from one random start, and the timeline of the slowest read answer
+# of write_credits while port 1 waits for write-beat credits (outside CI)
+TRACE_DIR := $(BUILD_DIR)/answer_trace
+TRACE_SEED ?= 6
+TRACE_BENCH = $(addprefix $(TRACE_DIR)/tb/,$(notdir $(shell $(call BENCH_QUERY,"\n".join(d["bench"]["files"])))))
+
+$(TRACE_DIR)/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) scripts/answer_trace.py | $(DESIGN_JSON)
+	python3 scripts/answer_trace.py instrument tb $(TRACE_DIR)/tb
+	verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique --top-module vet_tb \
+	  -Mdir $(TRACE_DIR)/obj $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(TRACE_BENCH) > $(TRACE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(TRACE_DIR)/build.log; exit 1; }
+
+.PHONY: answer-trace
+answer-trace: $(TRACE_DIR)/obj/Vvet_tb
+	@period=$$($(call BENCH_QUERY,d["clocks"][0]["period_ns"])); \
+	$< +verilator+seed+1 +test=$(RANDOM_TEST) +period_ns=$$period +verilator+rand+reset+2 +verilator+seed+$(TRACE_SEED) \
+	  > $(TRACE_DIR)/seed$(TRACE_SEED).log 2>&1; \
+	grep -h '^ERROR\|slowest\|^BENCH' $(TRACE_DIR)/seed$(TRACE_SEED).log
+	python3 scripts/answer_trace.py timeline $(TRACE_DIR)/seed$(TRACE_SEED).log \
+	  --start 'port 2 without write credits for' --end 'port 1 without write credits:' --limit 84
+
 # GRADE DESIGN FILE
 # design_1300.json is design.json with the 1.3 GHz grade's clk_core period. It
 # is generated here and committed, because sign-off reads it from the checkout;
