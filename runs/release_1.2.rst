@@ -83,20 +83,60 @@ answered within 82 to 85 cycles. The random start fills every variable of
 the design and the bench and reseeds the bench's random numbers, so the
 traffic of a run depends on the netlist too: the synthesized netlist's run
 from the same start took 166 requests in the traffic phase of port 2, where
-the final netlist's took 122. The failing traffic is therefore one that no
-other run makes, and the read that exceeded the bound by one cycle may show
-a bound that is too tight for that traffic or a real delay of the design.
-``make GRADE=1300 sim-random`` runs the same bench test on the RTL from
-24 random starts, as the gate-level runs make them. All 24 passed at
-769 ps, and again at 851 ps with the same figures, with the slowest such
-read answered in 81 to 87 cycles against the limit of 87 (start 6 at the
-limit). The bound therefore sits at the tail of the design's answer time at
-both grades, and one cycle more is within reach of some traffic. Whether the
-interface's bound or the design is at fault was not traced in this release.
-The RTL and the bench are those of release 1.1, whose 24 gate-level runs at
-851 ps passed. The item stands in
-``signoff/pending`` with its figure, so a later run of the same commit would
-end SIGNOFF OPEN, not PASS.
+the final netlist's took 122. ``make GRADE=1300 sim-random`` runs the same
+bench test on the RTL from 24 random starts. All 24 passed at 769 ps, and
+again at 851 ps with the same figures, with the slowest such read answered
+in 81 to 87 cycles (start 6 at the limit).
+
+Trace of the failing read
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make answer-trace`` copies the bench, adds prints at the request and
+response monitors and at the channel model (command scheduled with its due
+cycle, read beat sent, read credit returned), and gives the timeline of the
+slowest read of the phase. The same prints were compiled once by hand with
+sign-off's gate-level build of the failing run (its flattened final netlist
+and its compile command, with the bench folder changed) and run from the
+same start. The run failed at the same cycle with the same line, so the
+prints changed nothing. The read of tag 230 (group 0, word 0) against the
+idle run of the same round:
+
+.. code-block:: text
+
+   idle run                              port 1 held without write credits
+   accept 22488 tag 227                  accept 23218 tag 230
+   port 0 id 0 due 22555, id 1 22556     port 0 id 0 due 23291, id 1 23291
+   beat 22555 port 0 id 0 last 0         beat 23291 port 0 id 0 last 0
+   beat 22557 port 0 id 1 last 0         beat 23293 port 0 id 1 last 0
+   beat 22557 port 2 id 2 last 0         beat 23293 port 3 id 4 last 0
+                                         beat 23293 port 2 id 3 last 0
+   response 22569 tag 227 (81)           response 23306 tag 230 (88)
+
+The channel took 6 cycles of the 7: jitter of 6 on the line ahead on the
+same port and 5 on the read's own line, so both came due in one cycle and
+the read's beats followed the other's. The seventh cycle is the fill
+arbitration. Beat 0 of every port drains into lanes 0 to 3, one beat a
+cycle, with a turn pointer. In the idle run port 0's beat met only port 2's
+and was taken first. In the failing run the jitter brought beat 0 of ports
+0, 2 and 3 into one cycle, the pointer stood after port 1 (where port 1's
+fetches, made before the hold, had left it), and port 0 was taken third:
+read credits returned at 23297 (port 2), 23298 (port 3) and 23299 (port 0).
+From the drain to the response took 7 cycles in both runs.
+
+Port 1 sent no read beat in that window, and the held credits stop only
+write commands and the commands behind them on port 1. With every credit
+free, the same traffic and the same round trips would give the same fill
+order, and the write-backs that the hold keeps back would only add reads at
+the lanes, so the read would be answered no sooner. The interface allows a
+read of another group to be later than on an engine with every credit free
+by the variation of the channel's round trip (``doc/interface.rst``,
+Credits). The bench's limit counts that variation as the 6 cycles of one
+line's jitter and leaves out the fill arbitration that the variation brings.
+The design therefore meets the interface, and the check is tighter than it.
+The bench is locked for the grade, so the check stands as it is and the run
+stays listed in ``signoff/pending`` with its figure and this cause
+(``tb/NOTES.rst``). A later run of the same commit ends SIGNOFF OPEN, not
+PASS.
 
 ``runs/signoff.csv`` holds the figures of this run for vet_engine_1300, next
 to those of vet_engine.
