@@ -447,3 +447,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 
      - this table
+   * - vet_engine whole sign-off: ``make signoff`` on a clean clone of e77e5d6, 2026-12-25 18:53 to 20:11
+     - GDS, every sign-off check; SIGNOFF PASS, 28 passed, record 18 of 18 equal to release 1.0; own checks 11 of 11 pass
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, SLVT 0%
+     - release_1.2.rst

@@ -144,14 +144,42 @@ to those of vet_engine.
 vet_engine
 ----------
 
-The whole sign-off run of vet_engine was not repeated on 57ece93 in this
-release, because a run takes about 90 minutes and one run fits the machine
-at a time. One was started on the same clone after the grade's run and
-stopped within seconds, to leave the machine to the CI rehearsal. Its inputs are shown unchanged instead: ``make final views`` on
-the flow of commit c34bf5a (the grades' flow, with every step that 57ece93
-adds for the grade switched off at 851 ps) wrote views equal to release
-1.1's, and the final netlist of 57ece93's flow at 851 ps has the same
-SHA-256 (26cea4cb).
+``make signoff PNR_THREADS=8`` on a clean clone of e77e5d6 with an empty
+build folder under /var/cache and an empty HOME (2026-12-25, 18:53 to 20:11
+UTC, 78 minutes with the flow to GDS) ended SIGNOFF PASS. 28 checks passed,
+lock was not applicable in a clone outside the project's folder, and frozen,
+antenna, rebuilt, levels and faults had nothing to judge. The record check
+compared the run's main figures with those of release 1.0 in
+``runs/signoff.csv`` and passed all 18. The own checks passed 11 of 11.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2036 s
+   PASS  mutants      2 of 2 items passed, 2874 s
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_accepted_per_kcycle=996 bench_hit_to_channel_cycles=8 bench_repeat_accepted_per_kcycle=998 synth_cells=1.1778e+05 die_area_um2=41770 core_area_um2=40888 cell_area_um2=20264 wire_length_um=1.1247e+06 power_mw=154.22 period_ns=0.851 setup_slack_ns=0.047231 hold_slack_ns=0.004143 timed_endpoints=1.1549e+05 exceptions=10 excepted_endpoints=472 max_delays_ns=0.851
+   SIGNOFF PASS vet_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   func  slow clk_core 27224 sinks, insertion 372.8 ps at u_router.g_port\[3\].u_port.staging_high\[143\]$_DFFE_PP_/CLK, skew 52.9 ps
+   func  fast clk_core 27224 sinks, insertion 248.9 ps at u_router.g_port\[3\].u_port.staging_high\[143\]$_DFFE_PP_/CLK, skew 36.5 ps
+   check_gating: PASS: 98.43% of flip-flops gated (at least 90%)
+   check_vt: PASS: SLVT 0.00% of cells (at most 28%)
+   11 passed, 0 failed
+
+Every figure equals release 1.0's: setup +47.2 ps (rsp_ready into the
+response FIFO's read pointer), hold +5.2 ps in func and +4.1 ps in shift at
+FF, power 154.2 mW at TT and drop 1.89% VDD and 2.12% VSS (estimates),
+coverage 98.6% of lines and 98.0% of branches, mutants 27 of 30 with the
+extra bench and 23 of 30 by the main bench alone. The commit differs from
+57ece93, on which the grade's run below was made, only in records, in the
+pending list and in make targets outside the flow (``sim-random``,
+``answer-trace``), so the layouts of both grades are those of 57ece93.
+
+Its views are unchanged from release 1.1. ``make final views`` on the flow
+of commit c34bf5a (the grades' flow, with every step that 57ece93 adds for
+the grade switched off at 851 ps) wrote views equal to release 1.1's, and
+the final netlist of 57ece93's flow at 851 ps has the same SHA-256
+(26cea4cb).
 
 .. list-table::
    :header-rows: 1
