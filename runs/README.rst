@@ -456,3 +456,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 117,783 synthesized, SLVT 0%
      - release_1.2.rst
+   * - vet_engine_1300 release run: ``make signoff GRADE=1300 SIGNOFF_ARGS=--release`` on a clean clone of e77e5d6, 2026-12-25 20:11 to 21:34
+     - GDS, every sign-off check; SIGNOFF FAIL, 26 passed, record 18 of 18 equal to the run on 57ece93; gatesim 23 of 24 (the traced bench bound), mutants 22 of 30 by the main bench (bar 85%); own checks 10 of 11 pass
+     - +7.5 (sign-off)
+     - 0
+     - +2.4 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 118,312 synthesized, SLVT 8.98%
+     - release_1.2.rst

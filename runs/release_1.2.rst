@@ -4,12 +4,16 @@ Release 1.2
 
 Release 1.2 brings the 1.3 GHz grade, vet_engine_1300, beside vet_engine.
 Both grades are built from commit 57ece93
-(57ece93dd0686fae65515561e8a1c34f02484d12). The RTL, the testbench and the
+(57ece93dd0686fae65515561e8a1c34f02484d12). The whole run of vet_engine and
+the release runs of both grades were made on commit e77e5d6
+(e77e5d665f1142dd9b60791f7e8e251c48b14882), which with the later commits
+changes only records, the pending list and make targets outside the flow, so
+both layouts are those of 57ece93. The RTL, the testbench and the
 sign-off limits of vet_engine are those of release 1.1. The functional SDC
 takes the clk_core period from the grade, the flow has steps that only the
 grade uses (SLVT cells in setup repair, a repair margin, a setup step and
 wider hold margins in the ECO), and the sign-off configuration of both grades
-shares one common file. Later commits change only records and documents.
+shares one common file.
 
 vet_engine_1300
 ---------------
@@ -223,11 +227,49 @@ Only the GDS differs, in its BGNLIB and BGNSTR dates.
 Release runs
 ------------
 
-Neither grade's release run (``SIGNOFF_ARGS=--release``) was made for 1.2.
-vet_engine's would repeat release 1.1's, whose only failure was the mutant
-check of the main bench (23 of 30, bar 26), since the RTL and the bench are
-the same. vet_engine_1300 has the same RTL and bench, so its release run
-would meet the same mutant bar.
+``make signoff GRADE=1300 SIGNOFF_ARGS=--release PNR_THREADS=8`` on the same
+clean clone of e77e5d6, after vet_engine's run (2026-12-25, 20:11 to 21:34
+UTC), ended SIGNOFF FAIL. At a release nothing may stay open, so the pending
+rows do not count. Two checks failed, 26 passed, and the record check found
+all 18 main figures equal to those of the grade's run on 57ece93, so the
+layout rebuilt from the empty build folder is the same.
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 2001 s
+           fail final/test=backpressure,write_credits: fails from seed3: BENCH FAIL with 1 errors, after: ERROR cycle 23613: read of line 0000400449 answered 88 cycles after its request while port 1 waited for write-beat credits, limit 87
+   FAIL  mutants      1 of 2 items passed, 2691 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent); see build/signoff/vet_engine_1300/mutants/mutants.csv
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL vet_engine_1300 (not signed off): 26 passed; failed: mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   10 passed, 1 failed
+
+The gate-level run is the one traced above, at the same cycle. The mutant
+check counts only the main bench at a release: 22 of 30 against 85%, and 18
+of 20 in control. Its survivors 0, 1, 13, 16, 17, 21 and 28 are those of
+release 1.1's draw (``runs/mutants.rst``), and survivor 11 (the lock table's
+head CPN with the last entry freed, ``rtl/vet_lock_table.sv`` line 121) is
+new to this grade's draw. It is not traced. The own checks passed as in the
+grade's first run, the 11th being the sign-off run itself.
+
+``make signoff SIGNOFF_ARGS=--release PNR_THREADS=8`` for vet_engine on a
+fresh clean clone of e77e5d6 (2026-12-25, 21:35 to 22:51 UTC) ended SIGNOFF
+FAIL on the mutant check alone, as release 1.1's did: the main bench catches
+23 of 30 (bar 85%) and 18 of 20 in control, with survivors 0, 1, 13, 16, 17,
+21 and 28. The 27 other checks passed, and the own checks passed as in the
+whole run.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2565 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent); see build/signoff/vet_engine/mutants/mutants.csv
+   SIGNOFF FAIL vet_engine (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   10 passed, 1 failed
+
+Neither grade therefore passes the release bars, and the reason common to
+both is the main bench's mutant score (``release-mutants`` in
+``signoff/pending``, ``runs/mutants.rst``). The bench is locked for this
+release, so no test could be added.
 
 Views of vet_engine_1300
 ------------------------

@@ -8,9 +8,9 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 **vet_engine is signed off in both modes at both corners.** `make signoff` on a clean clone of commit e77e5d6 (release 1.2, 2026-12-25, 18:53 to 20:11 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, its figures equal to those of release 1.0 (commit 30ea188, `runs/signoff_record.rst`), and every own check passed (`runs/release_1.2.rst`). Its RTL, constraints and layout are those of release 1.0: the functional SDC takes its period from the grade, and the flow steps added for vet_engine_1300 do nothing at 851 ps, so `make views` on the current flow wrote the netlist, LEF, Liberty, SPEF and both SDC files of release 1.1 byte for byte, and its GDS apart from the header dates.
 
-**vet_engine_1300 is not signed off.** `make signoff GRADE=1300` on a clean clone of commit 57ece93 (2026-12-25, 15:29 to 17:07 UTC) passed every check but one: setup at +7.5 ps and hold at +2.4 ps in both modes at all corners, clocks, DRC and LVS with the SLVT cells in, power and drop, crossings, equivalence, the bench at 769 ps, coverage and mutants, and every own check. Gate-level simulation failed 1 of its 24 runs: on the final netlist, from one random start, one read was answered 88 cycles after its request while a port waited for write-beat credits, against the bench's bound of 87. A trace of that run (`make answer-trace` gives the same timeline on the RTL) shows 6 cycles of channel jitter and one cycle of fill arbitration, because the jitter brought beat 0 of three ports into one cycle where the idle run had two. The interface allows a read of another group to be later than on an engine with every credit free by the variation of the channel's round trip, and the bench's bound counts that variation as one line's jitter only. The design therefore meets the interface and the locked check is tighter than it, so the run stands in `signoff/pending` with its figure and cause (`runs/release_1.2.rst`, `tb/NOTES.rst`). The grade's first placement with the flow of release 1.0 reached -152 ps; the records of its closure, and of RTL changes that were tried and not taken, are in `runs/grade_1300_closure.rst`.
+**vet_engine_1300 is not signed off.** `make signoff GRADE=1300` on a clean clone of commit 57ece93 (2026-12-25, 15:29 to 17:07 UTC) passed every check but one: setup at +7.5 ps and hold at +2.4 ps in both modes at all corners, clocks, DRC and LVS with the SLVT cells in, power and drop, crossings, equivalence, the bench at 769 ps, coverage and mutants, and every own check. Gate-level simulation failed 1 of its 24 runs: on the final netlist, from one random start, one read was answered 88 cycles after its request while a port waited for write-beat credits, against the bench's bound of 87. A trace of that run (`make answer-trace` gives the same timeline on the RTL) shows 6 cycles of channel jitter and one cycle of fill arbitration, because the jitter brought beat 0 of three ports into one cycle where the idle run had two. The interface allows a read of another group to be later than on an engine with every credit free by the variation of the channel's round trip, and the bench's bound counts that variation as one line's jitter only. The design therefore meets the interface and the locked check is tighter than it, so the run stands in `signoff/pending` with its figure and cause (`runs/release_1.2.rst`, `tb/NOTES.rst`). The grade's release run on commit e77e5d6 rebuilt the same layout from an empty build folder with the same figures. The grade's first placement with the flow of release 1.0 reached -152 ps; the records of its closure, and of RTL changes that were tried and not taken, are in `runs/grade_1300_closure.rst`.
 
-**The release runs of 1.0 and 1.1 fail sign-off's mutant check, so neither release passes the release bars.** At a release only the main bench counts, and it catches 23 of 30 over all modules (bar 26). The ordinary run also counts the extra bench, whose checkers bind to the clock gate cells and SRAM macros, and catches 27 of 30. Sign-off does not let the main bench reach inside the design, six of its seven survivors change no output in any cycle, and 1 and 28 are proved equivalent by `make mutant-proofs` while sign-off's own proofs of them end at its time limit (`runs/mutants.rst`), so the miss stands in `signoff/pending` under its own key. A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**The release runs of 1.0, 1.1 and 1.2 fail sign-off's mutant check, so no release passes the release bars.** At a release only the main bench counts, and it catches 23 of 30 over all modules at 851 ps and 22 of 30 at 769 ps (bar 26). The ordinary run also counts the extra bench, whose checkers bind to the clock gate cells and SRAM macros, and catches 27 of 30. Sign-off does not let the main bench reach inside the design, six of its seven survivors change no output in any cycle, and 1 and 28 are proved equivalent by `make mutant-proofs` while sign-off's own proofs of them end at its time limit (`runs/mutants.rst`), so the miss stands in `signoff/pending` under its own key. A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Figures of vet_engine come from the whole `make signoff` run on a clean checkout
 - Function: the release bar of the mutant check (the main bench alone catches 23 of 30 at 851 ps and 22 of 30 at 769 ps, bar 26; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The bench has no run at the 111-cycle round trip that the 85.1 ns channel gives at 769 ps (design review, row G4).
 - Gate-level simulation of vet_engine_1300: one run of 24 answers a read one cycle over the bench's bound, under traffic that only the final netlist's random start makes. The extra cycle is fill arbitration among three ports that the channel's jitter brought together, which the interface allows and the locked bench's bound leaves out (`signoff/pending`, `tb/NOTES.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. A change of the RTL would lay out and sign off both grades again, so it is left for a later release.
-- Sign-off of release 1.2: the whole run of vet_engine was not repeated on the release commit (its views equal release 1.1's), and neither grade's release run (`SIGNOFF_ARGS=--release`) was made (`runs/release_1.2.rst`).
+- Release runs of 1.2 (`SIGNOFF_ARGS=--release`, `runs/release_1.2.rst`): vet_engine_1300's failed on the mutant bar (the main bench alone catches 22 of 30) and on the gate-level run above, with every other check passed. vet_engine's failed on the mutant bar alone (23 of 30), as release 1.1's did.
 - Thin margins of vet_engine_1300, met: setup +7.5 ps and hold +2.4 ps at sign-off, skew 57.6 of 60 ps, insertion 376.1 of 380 ps, the buffer region's mean 23.0 of 25 ps from the plan. vet_engine keeps +47.2 ps, 52.9 ps and 372.8 ps.
 
 ## Use
