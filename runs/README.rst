@@ -465,3 +465,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 118,312 synthesized, SLVT 8.98%
      - release_1.2.rst
+   * - vet_engine release run: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of e77e5d6, 2026-12-25 21:35 to 22:51
+     - GDS, every sign-off check; SIGNOFF FAIL, 27 passed, mutants 23 of 30 by the main bench (bar 85%); own checks 10 of 11 pass
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, SLVT 0%
+     - release_1.2.rst
