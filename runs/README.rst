@@ -474,3 +474,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 117,783 synthesized, SLVT 0%
      - release_1.2.rst
+   * - CI rehearsal of both grades, clean checkout of 882e4f6, empty HOME, 37 min
+     - vet_engine 16 passed, 0 failed; vet_engine_1300 9 passed, 0 failed; nothing open
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 
+     - this table
