@@ -525,6 +525,55 @@ twelve runs on it, which shows what the probe sees and the bench does not.
 Neither target is in ``make check``: the probe builds the bench twice (about
 5 and 6 minutes on a shared machine) and runs it 108 times.
 
+Survivor 11 of the 769 ps grade
+-------------------------------
+
+The release run of vet_engine_1300 on commit e77e5d6 draws for its own
+name, and its mutant 11 survived both benches:
+
+.. code-block:: text
+
+   11,all,survived,,"rtl/vet_lock_table.sv:121: 'free & (count == COUNT_W'(1))' stuck at 0 in '(count == '0) | (free & (count == COUNT_W'(1)))', in the logic of u_lock_table.head_cpn"
+
+The lock table keeps its head entry in registers. When a ring command is
+inserted in the cycle in which the sequencer frees the only entry, the
+inserted command becomes the head at once. With the mutant, head_cpn keeps
+the freed entry's CPN in that case, so the next migration copies the page to
+the previous migration's check page and writes that CPN into the table
+entry. The bench's ``migration`` run checks every table entry after its
+migration and would see it.
+
+``make lock-insert-probe`` binds a counter to the lock table
+(``tests/mutants/vet_lock_insert_probe.sv``) and runs ``migration`` at both
+grades' periods, on the RTL and on a copy with the mutant
+(``tests/cases/mutant_11_head_cpn.patch``). On 2026-12-26 it gave:
+
+.. code-block:: text
+
+   851 ps, rtl: inserts 126, at last free 6; migration run passes
+   851 ps, mutant: inserts 126, at last free 6; migration run caught
+     ERROR cycle 36922: table entry of page 00001200b is 800001230001003d after its migration
+   769 ps, rtl: inserts 126, at last free 0; migration run passes
+   769 ps, mutant: inserts 126, at last free 0; migration run passes
+
+The run sends its ring commands on clk_ring (10 ns), and whether an insert
+lands in the cycle of a free follows the phase of the two clocks. At 851 ps
+six of the 126 inserts meet the last free, and at 769 ps none does, so the
+mutant is caught at one period and not at the other. The miss is the
+bench's stimulus, not the design. A better test would send a migration
+command so that its insert lands in each cycle from a few before to a few
+after the free of the only entry, at either period, and check the table
+entry of the second page. The bench is locked for the 1.3 GHz grade, so
+the gap is listed (``tb/NOTES.rst``, ``release-mutants`` in
+``signoff/pending``).
+
+The target fails where the claim no longer holds. With
+``LOCK_PROBE_MUTANT=tests/cases/mutant_11_split_only.patch``, which splits
+the register without the fault, the 851 ps run of the copy passes and the
+target stops with "FAIL: expected the RTL to pass, and the mutant to be
+caught at 851 ps only". It is not in ``make check``: it builds the bench
+twice (about 5 minutes each on a shared machine).
+
 Run time
 --------
 

@@ -249,8 +249,13 @@ check counts only the main bench at a release: 22 of 30 against 85%, and 18
 of 20 in control. Its survivors 0, 1, 13, 16, 17, 21 and 28 are those of
 release 1.1's draw (``runs/mutants.rst``), and survivor 11 (the lock table's
 head CPN with the last entry freed, ``rtl/vet_lock_table.sv`` line 121) is
-new to this grade's draw. It is not traced. The own checks passed as in the
-grade's first run, the 11th being the sign-off run itself.
+new to this grade's draw. ``make lock-insert-probe`` traces it to the
+bench's stimulus: the ``migration`` run inserts a command in the cycle that
+frees the only lock-table entry six times at 851 ps and never at 769 ps, so
+the mutant is caught at one period and not at the other
+(``runs/mutants.rst``, section "Survivor 11 of the 769 ps grade"). The
+own checks passed as in the grade's first run, the 11th being the sign-off
+run itself.
 
 ``make signoff SIGNOFF_ARGS=--release PNR_THREADS=8`` for vet_engine on a
 fresh clean clone of e77e5d6 (2026-12-25, 21:35 to 22:51 UTC) ended SIGNOFF

@@ -170,3 +170,61 @@ bench-fault-cases: $(SIM_DIR)/obj/Vvet_tb
 	  test -n "$$line" || { echo "FAIL: $$patch failed $$test without '$$expected'"; grep -m 3 ERROR $$copy/$$test.log; exit 1; }; \
 	  echo "caught: $$patch by $$test"; echo "  $$line"; \
 	done < $(BENCH_FAULTS)
+
+# LOCK INSERT PROBE
+# Survivor 11 of vet_engine_1300's draw keeps the old head CPN when an insert
+# meets the free of the only lock-table entry. The migration run is made at
+# both grades' periods, on the RTL and on a copy with the mutant, with a probe
+# bound to the lock table that counts such inserts (its count follows the
+# bench's last line). The target holds the
+# records' claim: at 851 ps the run meets that case and catches the mutant, at
+# 769 ps it never meets it and the mutant passes. A patch that only splits the
+# register without the fault (tests/cases/mutant_11_split_only.patch) must make
+# the target fail.
+LOCK_PROBE_DIR := $(MUTANTS_DIR)/lock_insert
+LOCK_PROBE_MUTANT ?= tests/cases/mutant_11_head_cpn.patch
+LOCK_PROBE_ERROR := after its migration
+LOCK_PROBE_BUILD = verilator --binary --timing -j 4 -Wno-fatal --top-module vet_tb \
+  $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) tests/mutants/vet_lock_insert_probe.sv -Mdir
+
+$(LOCK_PROBE_DIR)/rtl/obj/Vvet_tb: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv) \
+    tests/mutants/vet_lock_insert_probe.sv
+	@mkdir -p $(LOCK_PROBE_DIR)/rtl
+	$(LOCK_PROBE_BUILD) $(@D) $(RTL_FILES) > $(LOCK_PROBE_DIR)/rtl/build.log 2>&1 \
+	  || { tail -n 20 $(LOCK_PROBE_DIR)/rtl/build.log; exit 1; }
+
+.PHONY: lock-insert-probe
+lock-insert-probe: $(LOCK_PROBE_DIR)/rtl/obj/Vvet_tb
+	@copy=$(LOCK_PROBE_DIR)/mutant; \
+	stamp=$$(cat $(LOCK_PROBE_MUTANT) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) \
+	  tests/mutants/vet_lock_insert_probe.sv | sha256sum); \
+	if [ ! -x $$copy/obj/Vvet_tb ] || [ "$$(cat $$copy/stamp 2>/dev/null)" != "$$stamp" ]; then \
+	  $(call copy_design,$$copy,$(LOCK_PROBE_MUTANT)) || exit 1; \
+	  $(LOCK_PROBE_BUILD) $$copy/obj $(addprefix $$copy/,$(RTL_FILES)) > $$copy/build.log 2>&1 < /dev/null \
+	    || { tail -n 20 $$copy/build.log; exit 1; }; \
+	  echo "$$stamp" > $$copy/stamp; \
+	fi; \
+	status=0; \
+	for grade in 851:design.json 769:design_1300.json; do \
+	  ps=$${grade%%:*}; period=$$(python3 -c "import json; print(json.load(open('$${grade#*:}'))['clocks'][0]['period_ns'])"); \
+	  for design in rtl mutant; do \
+	    log=$(LOCK_PROBE_DIR)/$$design/migration_$$ps.log; \
+	    $(LOCK_PROBE_DIR)/$$design/obj/Vvet_tb +test=migration +period_ns=$$period > $$log 2>&1 < /dev/null; \
+	    counts=$$(grep -h '^PROBE inserts' $$log); \
+	    test -n "$$counts" || { echo "FAIL: no probe count in $$log"; exit 1; }; \
+	    at_free=$$(echo "$$counts" | sed 's/.*at last free //'); \
+	    if [ "$$(grep -v '^- \|^PROBE' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=passes; \
+	    elif grep -q -F "$(LOCK_PROBE_ERROR)" $$log; then verdict=caught; else verdict=other; fi; \
+	    echo "$$ps ps, $$design: $$(echo $$counts | sed 's/^PROBE //'); migration run $$verdict"; \
+	    grep -h -m 1 -F "$(LOCK_PROBE_ERROR)" $$log | sed 's/^/  /'; \
+	    case $$ps:$$design:$$verdict in \
+	      851:rtl:passes|769:rtl:passes|769:mutant:passes) ;; \
+	      851:mutant:caught) ;; \
+	      *) echo "FAIL: expected the RTL to pass, and the mutant to be caught at 851 ps only"; status=1;; \
+	    esac; \
+	    if [ $$design = rtl ] && [ $$ps = 851 ] && [ "$$at_free" -eq 0 ]; then \
+	      echo "FAIL: the 851 ps run met no insert at the last free"; status=1; fi; \
+	    if [ $$design = rtl ] && [ $$ps = 769 ] && [ "$$at_free" -ne 0 ]; then \
+	      echo "FAIL: the 769 ps run met an insert at the last free"; status=1; fi; \
+	  done; \
+	done; exit $$status
