@@ -128,6 +128,21 @@ sim-random: $(RANDOM_DIR)/obj/Vvet_tb
 	  echo "$$verdict seed $$seed: $$(grep -h '^FIGURE\|slowest\|^ERROR' $$log | head -n 3 | tr '\n' ' ')"; \
 	done; exit $$status
 
+# WORKLOAD AT ANOTHER ROUND TRIP
+# The workload run with every channel's round trip at WORKLOAD_RT cycles (the
+# bench's +rt), where the runs of the design file keep 100. At 769 ps the
+# 85.1 ns channel of the 851 ps grade takes 111 cycles (outside CI)
+WORKLOAD_RT ?= 111
+
+.PHONY: sim-workload-rt
+sim-workload-rt: $(SIM_DIR)/obj/Vvet_tb
+	@period=$$($(call BENCH_QUERY,d["clocks"][0]["period_ns"])); log=$(SIM_DIR)/workload_rt$(WORKLOAD_RT).log; \
+	$< +test=workload +rt=$(WORKLOAD_RT) +period_ns=$$period > $$log 2>&1; \
+	grep -h '^FIGURE\|^ERROR' $$log | head -n 5; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "pass workload at round trip $(WORKLOAD_RT), period $$period ns"; \
+	else echo "FAIL workload at round trip $(WORKLOAD_RT), period $$period ns (see $$log)"; exit 1; fi
+
 # ANSWER TRACE
 # The bench with trace prints at the request, response and channel ports, run
 # on the RTL from one random start, and the timeline of the slowest read answer

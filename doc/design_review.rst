@@ -343,8 +343,13 @@ changes.
      - The plan said that the bench's round trips cover the longer channel.
        The 85.1 ns channel of the 851 ps grade is about 111 cycles at
        769 ps, which no run uses, and only the 400-cycle run bounds it.
-     - minor, open
+     - minor, open in part
      - Restated. The bench is the same for both grades and cannot add a run
-       while the grade is closed, so the gap stays listed.
+       while the grade is closed. Its workload takes the round trip as a
+       plusarg, so the workload at 111 cycles is run outside the design
+       file's runs. The repeat workload has a fixed 100 cycles, so its gap
+       stays listed.
      - Workload and round-trip runs at 769 ps as they stand (100 to 107 and
-       400 cycles). The 111-cycle round trip is not run.
+       400 cycles), and ``make GRADE=1300 sim-workload-rt``: the workload at
+       111 cycles, 996 per kcycle (2026-12-26). The repeat workload at 111
+       cycles is not run.

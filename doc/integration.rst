@@ -377,5 +377,8 @@ vet_engine.
 The bench runs both grades with the channel round trips of vet_engine in
 cycles. At 769 ps the 100-cycle round trip of the workload is 76.9 ns, and
 the 85.1 ns round trip of the 851 ps grade's channel would be about 111
-cycles, which no run uses. The 400-cycle run bounds it from above (design
-review, row G4).
+cycles, which none of the design file's runs uses. ``make GRADE=1300
+sim-workload-rt`` runs the bench's workload with every round trip at 111
+cycles, and gave 996 per kcycle on 2026-12-26, as at 100 cycles. The repeat
+workload keeps its 100 cycles, and the 400-cycle run bounds it from above
+(design review, row G4).

@@ -276,6 +276,26 @@ both is the main bench's mutant score (``release-mutants`` in
 ``signoff/pending``, ``runs/mutants.rst``). The bench is locked for this
 release, so no test could be added.
 
+Workload at the grade's channel round trip
+------------------------------------------
+
+The channel's round trip is fixed in nanoseconds, and the 85.1 ns of the
+851 ps grade's workload is 111 cycles at 769 ps (design review, row G4). The
+bench's workload takes the round trip from ``+rt``, which the runs of the
+design file leave at 100. ``make GRADE=1300 sim-workload-rt`` on the RTL of
+commit 43641aa (2026-12-26):
+
+.. code-block:: text
+
+   FIGURE accepted_per_kcycle 996
+   pass workload at round trip 111, period 0.769 ns
+
+The rate is the same as at 100 cycles. With ``WORKLOAD_RT=2000`` the
+target fails as it must (256 per kcycle, "ERROR cycle 8020: 256 requests
+per kcycle, goal 990"), since 64 slots then cover a round trip of about
+500 cycles at most. The repeat workload fixes its round trip at 100 cycles
+in the bench, so it was not run at 111.
+
 Views of vet_engine_1300
 ------------------------
 

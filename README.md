@@ -41,7 +41,7 @@ Figures of vet_engine come from the whole `make signoff` run on a clean checkout
 | clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, each of the 2,127 crossings counted taken by an entry | passes, 2,127 crossings | sign-off |
 ## Open items
 
-- Function: the release bar of the mutant check (the main bench alone catches 23 of 30 at 851 ps and 22 of 30 at 769 ps, bar 26; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The bench has no run at the 111-cycle round trip that the 85.1 ns channel gives at 769 ps (design review, row G4).
+- Function: the release bar of the mutant check (the main bench alone catches 23 of 30 at 851 ps and 22 of 30 at 769 ps, bar 26; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt` through the bench's round-trip plusarg, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4).
 - Gate-level simulation of vet_engine_1300: one run of 24 answers a read one cycle over the bench's bound, under traffic that only the final netlist's random start makes. The extra cycle is fill arbitration among three ports that the channel's jitter brought together, which the interface allows and the locked bench's bound leaves out (`signoff/pending`, `tb/NOTES.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. A change of the RTL would lay out and sign off both grades again, so it is left for a later release.
 - Release runs of 1.2 (`SIGNOFF_ARGS=--release`, `runs/release_1.2.rst`): vet_engine_1300's failed on the mutant bar (the main bench alone catches 22 of 30) and on the gate-level run above, with every other check passed. vet_engine's failed on the mutant bar alone (23 of 30), as release 1.1's did.
@@ -71,6 +71,7 @@ Every target takes `GRADE=1300` for the 1.3 GHz grade, which builds into `build/
 | `make grade-design` | `design_1300.json`, generated from `design.json` with the grade's clk_core period and committed; `make check-grade-design` fails where it is out of date |
 | `make mutant-proofs mutant-proofs-cases` | k-induction proofs that survivors 1 and 28 of release 1.1 change no output, and their failures on bad inputs (outside CI) |
 | `make output-hash output-hash-cases` | every output of every cycle of the bench runs folded into a hash, compared between sign-off's mutants and the RTL (outside CI) |
+| `make sim-workload-rt` | the bench's workload at the round trip `WORKLOAD_RT` (default 111 cycles, the 85.1 ns channel at 769 ps) (outside CI) |
 | `make lock-insert-probe` | the migration run at both periods on the RTL and on a copy with survivor 11 of the 769 ps draw, counting lock-table inserts in the cycle that frees the only entry (outside CI) |
 | `make bench-fault-cases` | the bench against faulty copies of the RTL of release 1.1, each of which a named test must fail (outside CI) |
 | `make sim-random` | one bench test (`RANDOM_TEST`) on the RTL from 24 random starts, as the gate-level runs of sign-off make them (outside CI) |
