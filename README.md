@@ -43,7 +43,7 @@ Figures of vet_engine come from the whole `make signoff` run on a clean checkout
 
 - Function: the release bar of the mutant check (the main bench alone catches 23 of 30 at 851 ps and 22 of 30 at 769 ps, bar 26; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt` through the bench's round-trip plusarg, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4).
 - Gate-level simulation of vet_engine_1300: one run of 24 answers a read one cycle over the bench's bound, under traffic that only the final netlist's random start makes. The extra cycle is fill arbitration among three ports that the channel's jitter brought together, which the interface allows and the locked bench's bound leaves out (`signoff/pending`, `tb/NOTES.rst`).
-- Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. A change of the RTL would lay out and sign off both grades again, so it is left for a later release.
+- Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. A change of the RTL would lay out and sign off both grades again, so it is left for a later release. The pick also ends the second-worst register path of vet_engine_1300 (slot_waiting to handover_to, +1.9 ps at the router's extraction, `runs/release_1.2.rst`), and a round-robin turn adds a mask and a second priority stage ahead of that register, so the path would have to be reshaped first (reasoned from the path, not tried).
 - Release runs of 1.2 (`SIGNOFF_ARGS=--release`, `runs/release_1.2.rst`): vet_engine_1300's failed on the mutant bar (the main bench alone catches 22 of 30) and on the gate-level run above, with every other check passed. vet_engine's failed on the mutant bar alone (23 of 30), as release 1.1's did.
 - Thin margins of vet_engine_1300, met: setup +7.5 ps and hold +2.4 ps at sign-off, skew 57.6 of 60 ps, insertion 376.1 of 380 ps, the buffer region's mean 23.0 of 25 ps from the plan. vet_engine keeps +47.2 ps, 52.9 ps and 372.8 ps.
 
