@@ -474,6 +474,15 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 117,783 synthesized, SLVT 0%
      - release_1.2.rst
+   * - vet_engine_1300 whole sign-off: ``make signoff GRADE=1300`` on a clean clone of ff14efc, 2026-12-26 00:12 to 01:40
+     - GDS, every sign-off check; SIGNOFF OPEN, 27 passed, open gatesim 23 of 24 (the traced bench bound, listed), record 18 of 18 equal to the run on 57ece93; mutants 26 of 30 with the extra bench; own checks 11 of 11 pass
+     - +7.5 (sign-off)
+     - 0
+     - +2.4 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 118,312 synthesized, SLVT 8.98%
+     - release_1.2.rst
    * - CI rehearsal of both grades, clean checkout of 882e4f6, empty HOME, 37 min
      - vet_engine 16 passed, 0 failed; vet_engine_1300 9 passed, 0 failed; nothing open
      - met (sign-off)

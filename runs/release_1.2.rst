@@ -276,6 +276,34 @@ both is the main bench's mutant score (``release-mutants`` in
 ``signoff/pending``, ``runs/mutants.rst``). The bench is locked for this
 release, so no test could be added.
 
+Whole run of vet_engine_1300 with the bound listed
+--------------------------------------------------
+
+``make signoff GRADE=1300 PNR_THREADS=8`` on a clean clone of ff14efc
+(2026-12-26, 00:12 to 01:40 UTC, empty HOME and build folder), whose design,
+flow and bench are those of e77e5d6 and 57ece93, ended SIGNOFF OPEN. The only
+failing check is the gate-level run traced above, which ``signoff/pending``
+lists, so the grade is still not signed off. The record check found all 18
+main figures equal to those of the run on 57ece93, and the own checks passed
+11 of 11.
+
+.. code-block:: text
+
+   OPEN  gatesim      23 of 24 items passed, 2253 s
+           fail final/test=backpressure,write_credits: fails from seed3: BENCH FAIL with 1 errors, after: ERROR cycle 23613: read of line 0000400449 answered 88 cycles after its request while port 1 waited for write-beat credits, limit 87
+   PASS  mutants      2 of 2 items passed, 3122 s
+   PASS  clocks       13 of 13 items passed, 4921 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN vet_engine_1300 (not signed off): 27 passed; open: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   func  slow clk_core 27224 sinks, insertion 376.1 ps at u_router.rt_lk_tfill_data\[22\]$_DFFE_PP_/CLK, skew 57.6 ps
+   func  fast clk_core 27224 sinks, insertion 248.7 ps at u_tracker.tk_rt_wb_data\[226\]$_DFFE_PP_/CLK, skew 38.0 ps
+   check_vt: PASS: SLVT 8.98% of cells (at most 28%)
+   11 passed, 0 failed
+
+The mutant check passed with the extra bench (26 of 30, 18 of 20 in
+control), and its survivors were 1, 11, 13 and 28. Setup slack was +7.5 ps
+and hold +2.4 ps, power 167.2 mW, as before.
+
 Workload at the grade's channel round trip
 ------------------------------------------
 
