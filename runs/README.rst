@@ -483,6 +483,15 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 118,312 synthesized, SLVT 8.98%
      - release_1.2.rst
+   * - vet_engine whole sign-off: ``make signoff`` on a clean clone of ff14efc, 2026-12-26 01:46 to 03:12
+     - GDS, every sign-off check; SIGNOFF PASS, 28 passed, record 18 of 18 equal to release 1.0; mutants 27 of 30 with the extra bench; own checks 11 of 11 pass
+     - +47.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, shift FF)
+     - none
+     - 0 (sign-off)
+     - 117,783 synthesized, SLVT 0%
+     - release_1.2.rst
    * - CI rehearsal of both grades, clean checkout of 882e4f6, empty HOME, 37 min
      - vet_engine 16 passed, 0 failed; vet_engine_1300 9 passed, 0 failed; nothing open
      - met (sign-off)

@@ -276,8 +276,8 @@ both is the main bench's mutant score (``release-mutants`` in
 ``signoff/pending``, ``runs/mutants.rst``). The bench is locked for this
 release, so no test could be added.
 
-Whole run of vet_engine_1300 with the bound listed
---------------------------------------------------
+Whole runs of both grades on one commit
+---------------------------------------
 
 ``make signoff GRADE=1300 PNR_THREADS=8`` on a clean clone of ff14efc
 (2026-12-26, 00:12 to 01:40 UTC, empty HOME and build folder), whose design,
@@ -303,6 +303,23 @@ main figures equal to those of the run on 57ece93, and the own checks passed
 The mutant check passed with the extra bench (26 of 30, 18 of 20 in
 control), and its survivors were 1, 11, 13 and 28. Setup slack was +7.5 ps
 and hold +2.4 ps, power 167.2 mW, as before.
+
+``make signoff PNR_THREADS=8`` for vet_engine on a second clean clone of
+ff14efc (2026-12-26, 01:46 to 03:12 UTC) ended SIGNOFF PASS with 28 checks
+passed, the record check 18 of 18 equal to release 1.0, and the own checks
+11 of 11. Both grades' plain whole runs are thus on one commit: vet_engine
+signed off, vet_engine_1300 open on the listed gate-level run alone.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1965 s
+   PASS  mutants      2 of 2 items passed, 2645 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vet_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   func  slow clk_core 27224 sinks, insertion 372.8 ps at u_router.g_port\[3\].u_port.staging_high\[143\]$_DFFE_PP_/CLK, skew 52.9 ps
+   func  fast clk_core 27224 sinks, insertion 248.9 ps at u_router.g_port\[3\].u_port.staging_high\[143\]$_DFFE_PP_/CLK, skew 36.5 ps
+   check_vt: PASS: SLVT 0.00% of cells (at most 28%)
+   11 passed, 0 failed
 
 Workload at the grade's channel round trip
 ------------------------------------------

@@ -6,7 +6,7 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 117,783 synthesize
 
 ![Routed layout of vet_engine: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean clone of commit e77e5d6 (release 1.2, 2026-12-25, 18:53 to 20:11 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, its figures equal to those of release 1.0 (commit 30ea188, `runs/signoff_record.rst`), and every own check passed (`runs/release_1.2.rst`). Its RTL, constraints and layout are those of release 1.0: the functional SDC takes its period from the grade, and the flow steps added for vet_engine_1300 do nothing at 851 ps, so `make views` on the current flow wrote the netlist, LEF, Liberty, SPEF and both SDC files of release 1.1 byte for byte, and its GDS apart from the header dates.
+**vet_engine is signed off in both modes at both corners.** `make signoff` on a clean clone of commit e77e5d6 (release 1.2, 2026-12-25, 18:53 to 20:11 UTC) ended SIGNOFF PASS with 28 checks passed and the six others not applicable, its figures equal to those of release 1.0 (commit 30ea188, `runs/signoff_record.rst`), and every own check passed (`runs/release_1.2.rst`). A second whole run on a clean clone of ff14efc (2026-12-26, 01:46 to 03:12 UTC), the commit of vet_engine_1300's last whole run, ended SIGNOFF PASS the same way. Its RTL, constraints and layout are those of release 1.0: the functional SDC takes its period from the grade, and the flow steps added for vet_engine_1300 do nothing at 851 ps, so `make views` on the current flow wrote the netlist, LEF, Liberty, SPEF and both SDC files of release 1.1 byte for byte, and its GDS apart from the header dates.
 
 **vet_engine_1300 is not signed off.** `make signoff GRADE=1300` on a clean clone of commit 57ece93 (2026-12-25, 15:29 to 17:07 UTC) passed every check but one: setup at +7.5 ps and hold at +2.4 ps in both modes at all corners, clocks, DRC and LVS with the SLVT cells in, power and drop, crossings, equivalence, the bench at 769 ps, coverage and mutants, and every own check. Gate-level simulation failed 1 of its 24 runs: on the final netlist, from one random start, one read was answered 88 cycles after its request while a port waited for write-beat credits, against the bench's bound of 87. A trace of that run (`make answer-trace` gives the same timeline on the RTL) shows 6 cycles of channel jitter and one cycle of fill arbitration, because the jitter brought beat 0 of three ports into one cycle where the idle run had two. The interface allows a read of another group to be later than on an engine with every credit free by the variation of the channel's round trip, and the bench's bound counts that variation as one line's jitter only. The design therefore meets the interface and the locked check is tighter than it, so the run stands in `signoff/pending` with its figure and cause (`runs/release_1.2.rst`, `tb/NOTES.rst`). The grade's release run on commit e77e5d6 rebuilt the same layout from an empty build folder with the same figures, and a whole run on a clean clone of ff14efc (2026-12-26) ended SIGNOFF OPEN, with that gate-level run the only check open, the same figures and 11 of 11 own checks. The grade's first placement with the flow of release 1.0 reached -152 ps; the records of its closure, and of RTL changes that were tried and not taken, are in `runs/grade_1300_closure.rst`.
 
