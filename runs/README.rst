@@ -501,3 +501,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 
      - this table
+   * - CI rehearsal of both grades, clean checkout of 13139d5, empty HOME, 37 min
+     - vet_engine 16 passed, 0 failed; vet_engine_1300 9 passed, 0 failed; nothing open
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none
+     - 0 (sign-off)
+     - 
+     - this table
