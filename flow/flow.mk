@@ -123,8 +123,8 @@ cts: $(CTS_DIR)/$(TOP).odb
 # ROUTING
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(CTS_DIR)/inputs.sha256 flow/route.tcl $(SDC_FUNC) | $(strip_build); \
-	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|TRIALS); } > $@.new
+	@{ sha256sum $(CTS_DIR)/inputs.sha256 flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT) | $(strip_build); \
+	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|FINAL|TRIALS); } > $@.new
 	$(refresh_stamp)
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha256
