@@ -10,6 +10,7 @@ module vet_clocking (
   input  logic [3:0] region_busy,     // lookup, tracker, buffer, control
   input  logic [3:0] region_wake,
   input  logic [4:0] cfg_idle_cycles,
+  output logic [3:0] region_stay,     // enable terms without the reset
   output logic [3:0] region_on,
   output logic       clk_core_free,
   output logic       clk_ring_free,
@@ -78,9 +79,11 @@ module vet_clocking (
       end
     end
 
+    assign region_stay[r] = region_active[r] | (idle_count[r] != '0);
+
     // Reset is part of the enable so that every region takes its reset edges
     always_ff @(posedge clk_core_free) begin
-      region_on[r] <= core_reset | region_active[r] | (idle_count[r] != '0);
+      region_on[r] <= core_reset | region_stay[r];
     end
   end
 

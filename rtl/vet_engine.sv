@@ -110,6 +110,7 @@ module vet_engine #(
   logic [3:0] region_busy;      // lookup, tracker, buffer, control
   logic [3:0] region_wake;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] region_stay;      // enable flop inputs without the reset
   logic [3:0] region_on;        // enable flop outputs: the gate passes the next edge
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0] cfg_idle_cycles;
@@ -125,6 +126,7 @@ module vet_engine #(
     .region_busy     (region_busy),
     .region_wake     (region_wake),
     .cfg_idle_cycles (cfg_idle_cycles),
+    .region_stay     (region_stay),
     .region_on       (region_on),
     .clk_core_free   (clk_core_free),
     .clk_ring_free   (clk_ring_free),
@@ -305,6 +307,7 @@ module vet_engine #(
     .lk_sq_update_ready  (lk_sq_update_ready),
     .lk_sq_table_idle    (lk_sq_table_idle),
     .lk_unmapped_count   (lk_unmapped_count),
+    .lk_stay_on          (region_stay[0]),
     .lk_busy             (lk_busy),
     .lk_wake             (lk_wake)
   );

@@ -19,7 +19,7 @@ module vet_ingress
   output logic                  lk_wake,
 
   // QUEUE CONTROL
-  input  logic                  awake,          // region busy, keeps the clock on next cycle
+  input  logic                  stay_on,        // region enable term: busy, wake or idle count left
   input  logic                  closed_next,    // sweep or reset in the next cycle
   input  logic                  issue,          // entry at the issue pointer enters E1
   input  logic                  dequeue,        // head entry leaves E2 for the tracker
@@ -105,10 +105,10 @@ module vet_ingress
   assign head_check = entry_check[head_ptr[1:0]];
 
   // READY AND WAKE
-  // Both flops run on the free clock. Ready is raised only when the region's
-  // clock is sure to run at the end of the next cycle, which holds because the
-  // region's enable flop takes lk_wake and the busy flags one cycle ahead. The
-  // space check counts the gated state as advancing only when clk_on is high.
+  // Both flops run on the free clock. Ready takes the same term as the
+  // region's enable flop, so it is high exactly while the region's clock is
+  // sure to run at the end of the next cycle, idle cycles included. The space
+  // check counts the gated state as advancing only when clk_on is high.
   logic [2:0] count_enqueued;
   logic       room_if_stay;
   logic       room_if_leave;
@@ -119,7 +119,7 @@ module vet_ingress
   assign room_if_stay = count_enqueued < 3'd4;
   assign room_if_leave = count_enqueued <= 3'd4;
   assign room_after = clk_on ? (room_if_stay | (dequeue & room_if_leave)) : (count < 3'd4);
-  assign ready_next = (lk_wake | awake) & ~closed_next & room_after;
+  assign ready_next = stay_on & ~closed_next & room_after;
 
   always_ff @(posedge clk_free) begin
     if (reset) begin

@@ -74,6 +74,7 @@ module vet_lookup
 
   // STATUS
   output logic [15:0]            lk_unmapped_count,
+  input  logic                   lk_stay_on,           // the region's clock runs next cycle
   output logic                   lk_busy,
   output logic                   lk_wake
 );
@@ -187,7 +188,7 @@ module vet_lookup
     .req_tag     (req_tag),
     .req_check   (req_check),
     .lk_wake     (lk_wake),
-    .awake       (lk_busy),
+    .stay_on     (lk_stay_on),
     .closed_next (sweep_next),
     .issue       (issue),
     .dequeue     (dequeue),
