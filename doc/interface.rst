@@ -542,9 +542,12 @@ own clock. Both clocks must run during either reset.
 Core reset alone
 ----------------
 
-* Clears every clk_core flop: the pipeline, tracker, response FIFO, credit
-  counters, channel ports, registers, page-lock table, sequencer and the core
-  half of the ring handshake.
+* Clears every clk_core flop that holds state: the pipeline, tracker,
+  response FIFO, credit counters, channel ports, registers, page-lock table,
+  sequencer and the core half of the ring handshake. The answer of the last
+  ring command (its status and READ_REG value) is kept, because the ring side
+  may be sampling it, so a command that the reset meets is answered either
+  0x03 or 0x01 with the whole register value.
 * req_ready, rsp_valid, chN_cmd_valid, chN_wr_valid and chN_rd_credit are low
   from the fifth clk_core edge after core_rst_n falls (two synchronizer
   stages, two enable cycles, one reset edge) until the reset ends.

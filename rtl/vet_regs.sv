@@ -38,7 +38,6 @@ module vet_regs
 
   localparam logic [7:0] STATUS_DONE = 8'h01;
   localparam logic [7:0] STATUS_REFUSED = 8'h02;
-  localparam logic [7:0] STATUS_NO_ANSWER = 8'h03;
   localparam logic [7:0] STATUS_BAD_REGISTER = 8'h04;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -141,13 +140,11 @@ module vet_regs
   end
 
   // ANSWER
-  // The status resets to no answer, so a ring side that sees the toggles
-  // agree because of a core reset reports 0x03.
+  // No reset: the ring side may be sampling these words when a core reset
+  // arrives. Its own dropped flag and synchronized core reset answer 0x03 for
+  // every command that the reset meets.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      command_status <= STATUS_NO_ANSWER;
-      command_rdata <= '0;
-    end else if (command_run) begin
+    if (command_run) begin
       command_rdata <= '0;
       if (is_migrate) begin
         command_status <= lt_rg_full ? STATUS_REFUSED : STATUS_DONE;

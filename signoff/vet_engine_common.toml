@@ -49,7 +49,7 @@ reason = "command words held by the ring side from its toggle flip until the cor
 scheme = "qualified"
 from = ["u_control.u_regs.command_status", "u_control.u_regs.command_rdata"]
 to = ["u_ring.answer_status", "u_ring.write_rdata", "u_ring.answer_rdata"]
-reason = "answer words loaded one clk_core cycle before the core toggle flips, and taken by the ring side only once the synchronized toggle agrees"
+reason = "answer words loaded one clk_core cycle before the core toggle flips and changed by nothing else, a core reset included, and taken by the ring side only once the synchronized toggle agrees; the ring side answers 0x03 for a command that a core reset meets through its dropped flag and synchronized core reset"
 
 [[crossing]]
 scheme = "reset"
