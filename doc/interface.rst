@@ -475,9 +475,15 @@ ports, and where the order is free.
    * - Page queued for migration
      - Requests proceed with the old mapping.
    * - Page being copied
-     - A request to that page stalls the pipeline (and every request
-       behind it) until the migration ends, then uses the new mapping. The
-       copy includes every write accepted before the stall.
+     - The acceptance decides. A request to the page accepted before its
+       entry became copying takes effect before the migration, with the
+       mapping the page had, even when it waits in the pipeline. A request
+       accepted later stalls the pipeline (and every request behind it)
+       until the migration ends, then uses the new mapping. The entry
+       becomes copying after its MIGRATE is handed to the core (end of ring
+       cycle t + 12) and after the migration ahead of it has ended, and
+       before its probe (id 66). The copy includes every write accepted
+       before the entry became copying.
    * - After a migration
      - The new check page holds the page's check words, and the table entry
        in memory holds the new group and CPN. The old check page's contents
@@ -690,9 +696,11 @@ A MIGRATE packet names a DPN, a new group and a new CPN. The engine queues it
 in the page-lock table (status 0x01) or refuses it when 32 entries are in use
 (0x02). Commands are carried out one at a time, in the order accepted:
 
-1. The entry becomes copying. Requests to the page now stall.
-2. The engine waits until no table fetch is outstanding and no request for
-   the page is in the pipeline past the lock compare.
+1. The entry becomes copying. Requests to the page accepted from then on
+   stall (`Outcome where requests meet`_).
+2. The engine waits until no table fetch is outstanding, every request to the
+   page accepted before step 1 has passed the lock compare, and no request
+   for the page is in the pipeline past the lock compare.
 3. It reads the old entry from memory (id 66). When the page is unmapped, the
    copy is skipped.
 4. It copies the 64 check lines of the old check page to the new one, each

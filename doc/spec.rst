@@ -255,10 +255,13 @@ Migration
 A MIGRATE ring command enters the page-lock table as queued, which blocks
 nothing. The sequencer takes entries in order, one at a time:
 
-1. The head entry becomes copying. From this cycle on a request to the page
-   stalls at E2.
+1. The head entry becomes copying. A request to the page taken from this
+   edge on stalls at E2. Requests to the page that are already in the
+   ingress queue are marked at this edge and pass the lock compare with the
+   old mapping, however long they wait before E2.
 2. The sequencer waits two cycles, then until no demand or prefetch table
-   fetch is outstanding and no request for the page is in E3 to E5.
+   fetch is outstanding, no marked request is left in the ingress queue and
+   no request for the page is in E3 to E5.
 3. It probes the old entry from memory with id 66. An unmapped page skips the
    copy.
 4. It injects 64 copy operations into the request stream at the E2 output,

@@ -54,6 +54,7 @@ module vet_control
   output logic [WORD_W-1:0]      sq_lk_update_entry,
   input  logic                   lk_sq_update_ready,
   input  logic                   lk_sq_table_idle,
+  input  logic                   lk_sq_prior_clear,
   input  logic                   tk_sq_done,
 
   // BUSY AND WAKE
@@ -167,6 +168,7 @@ module vet_control
     .sq_lk_update_entry (sq_lk_update_entry),
     .lk_sq_update_ready (lk_sq_update_ready),
     .lk_sq_table_idle   (lk_sq_table_idle),
+    .lk_sq_prior_clear  (lk_sq_prior_clear),
     .tk_sq_done         (tk_sq_done),
     .sequencer_busy     (sequencer_busy)
   );

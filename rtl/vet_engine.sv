@@ -199,6 +199,7 @@ module vet_engine #(
   logic [DPN_W-1:0]       lk_lt_e1_dpn;
   logic                   lt_lk_e2_copying;
   logic                   lt_any_copying;
+  logic                   lt_lk_copy_start;
   logic                   lt_busy;
   logic                   rg_lt_insert_valid;
   logic [DPN_W-1:0]       rg_lt_insert_dpn;
@@ -231,6 +232,7 @@ module vet_engine #(
   logic [WORD_W-1:0]      sq_lk_update_entry;
   logic                   lk_sq_update_ready;
   logic                   lk_sq_table_idle;
+  logic                   lk_sq_prior_clear;
   logic                   tk_sq_done;
 
   // CONFIGURATION AND STATUS
@@ -290,6 +292,8 @@ module vet_engine #(
     .lk_lt_e1_dpn        (lk_lt_e1_dpn),
     .lt_lk_e2_copying    (lt_lk_e2_copying),
     .lt_any_copying      (lt_any_copying),
+    .lt_lk_copy_start    (lt_lk_copy_start),
+    .lt_lk_head_dpn      (lt_sq_head_dpn),
     .sq_lk_op_valid      (sq_lk_op_valid),
     .sq_lk_op_op         (sq_lk_op_op),
     .sq_lk_op_addr       (sq_lk_op_addr),
@@ -306,6 +310,7 @@ module vet_engine #(
     .sq_lk_update_entry  (sq_lk_update_entry),
     .lk_sq_update_ready  (lk_sq_update_ready),
     .lk_sq_table_idle    (lk_sq_table_idle),
+    .lk_sq_prior_clear   (lk_sq_prior_clear),
     .lk_unmapped_count   (lk_unmapped_count),
     .lk_stay_on          (region_stay[0]),
     .lk_busy             (lk_busy),
@@ -318,6 +323,7 @@ module vet_engine #(
     .lk_lt_e1_dpn        (lk_lt_e1_dpn),
     .lt_lk_e2_copying    (lt_lk_e2_copying),
     .lt_any_copying      (lt_any_copying),
+    .lt_lk_copy_start    (lt_lk_copy_start),
     .rg_lt_insert_valid  (rg_lt_insert_valid),
     .rg_lt_insert_dpn    (rg_lt_insert_dpn),
     .rg_lt_insert_group  (rg_lt_insert_group),
@@ -521,6 +527,7 @@ module vet_engine #(
     .sq_lk_update_entry  (sq_lk_update_entry),
     .lk_sq_update_ready  (lk_sq_update_ready),
     .lk_sq_table_idle    (lk_sq_table_idle),
+    .lk_sq_prior_clear   (lk_sq_prior_clear),
     .tk_sq_done          (tk_sq_done),
     .ct_busy             (ct_busy),
     .ct_wake             (ct_wake)

@@ -24,6 +24,8 @@ module vet_ingress
   input  logic                  issue,          // entry at the issue pointer enters E1
   input  logic                  dequeue,        // head entry leaves E2 for the tracker
   input  logic                  replay,         // issue pointer returns to the head
+  input  logic                  copy_start,     // a lock entry becomes copying at this edge
+  input  logic [DPN_W-1:0]      copy_dpn,       // page of that entry
 
   // ISSUE ENTRY (E0)
   output logic                  issue_valid,
@@ -35,6 +37,8 @@ module vet_ingress
   output logic [2:0]            head_word,
   output logic [TAG_W-1:0]      head_tag,
   output logic [WORD_W-1:0]     head_check,
+  output logic                  head_prior,     // head taken before its page's entry became copying
+  output logic                  prior_left,     // such a request is still before E2
 
   output logic                  held
 );
@@ -94,6 +98,36 @@ module vet_ingress
 
   assign count = tail_ptr - head_ptr;
   assign held = head_ptr != tail_ptr;
+
+  // REQUESTS AHEAD OF A COPY
+  // A request to the page that was taken before the edge at which its lock
+  // entry becomes copying keeps the page's old mapping, however long it waits
+  // before E2. Each such entry is marked at that edge, and the sequencer does
+  // not probe the page while one is left.
+  logic [DEPTH-1:0] entry_prior;
+  logic [DEPTH-1:0] entry_held;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_prior
+    logic [1:0] offset;
+
+    assign offset = 2'(i) - head_ptr[1:0];
+    assign entry_held[i] = {1'b0, offset} < count;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_prior[i] <= 1'b0;
+      end else if (dequeue & (head_ptr[1:0] == 2'(i))) begin
+        entry_prior[i] <= 1'b0;
+      end else if (copy_start & entry_held[i]) begin
+        entry_prior[i] <= entry_dpn[i] == copy_dpn;
+      end else if (enqueue & (tail_ptr[1:0] == 2'(i))) begin
+        entry_prior[i] <= 1'b0;
+      end
+    end
+  end
+
+  assign head_prior = entry_prior[head_ptr[1:0]];
+  assign prior_left = |entry_prior;
   assign issue_valid = issue_ptr != tail_ptr;
 
   assign issue_dpn = entry_dpn[issue_ptr[1:0]];

@@ -9,6 +9,7 @@ module vet_lock_table
   input  logic [DPN_W-1:0]   lk_lt_e1_dpn,
   output logic               lt_lk_e2_copying,
   output logic               lt_any_copying,
+  output logic               lt_lk_copy_start,   // the head becomes copying at this edge
 
   // INSERT FROM THE REGISTERS
   input  logic               rg_lt_insert_valid,
@@ -141,6 +142,7 @@ module vet_lock_table
 
   assign lt_lk_e2_copying = e2_matches_head & head_copying;
   assign lt_any_copying = head_copying;
+  assign lt_lk_copy_start = ~free & sq_lt_start & lt_sq_head_valid;
 
   // OUTPUTS
   assign lt_rg_full = count[COUNT_W-1];

@@ -53,6 +53,8 @@ module vet_lookup
   output logic [DPN_W-1:0]       lk_lt_e1_dpn,
   input  logic                   lt_lk_e2_copying,
   input  logic                   lt_any_copying,
+  input  logic                   lt_lk_copy_start,
+  input  logic [DPN_W-1:0]       lt_lk_head_dpn,
 
   // SEQUENCER
   input  logic                   sq_lk_op_valid,
@@ -71,6 +73,7 @@ module vet_lookup
   input  logic [WORD_W-1:0]      sq_lk_update_entry,
   output logic                   lk_sq_update_ready,
   output logic                   lk_sq_table_idle,
+  output logic                   lk_sq_prior_clear,
 
   // STATUS
   output logic [15:0]            lk_unmapped_count,
@@ -172,6 +175,8 @@ module vet_lookup
   logic [TAG_W-1:0]  head_tag;
   logic [WORD_W-1:0] head_check;
   logic              queue_held;
+  logic              head_prior;
+  logic              prior_left;
   logic              issue;
   logic              dequeue;
   logic              squash;
@@ -193,6 +198,8 @@ module vet_lookup
     .issue       (issue),
     .dequeue     (dequeue),
     .replay      (squash),
+    .copy_start  (lt_lk_copy_start),
+    .copy_dpn    (lt_lk_head_dpn),
     .issue_valid (issue_valid),
     .issue_dpn   (issue_dpn),
     .issue_line  (issue_line),
@@ -200,6 +207,8 @@ module vet_lookup
     .head_word   (head_word),
     .head_tag    (head_tag),
     .head_check  (head_check),
+    .head_prior  (head_prior),
+    .prior_left  (prior_left),
     .held        (queue_held)
   );
 
@@ -207,7 +216,9 @@ module vet_lookup
   // E2 moves on whenever the tracker can take it, and a miss found late in
   // the cycle squashes E1 and E2 instead. Only early signals steer the macro
   // address. A held E2 request is read again so its macro outputs stay valid,
-  // and the lock compare follows the held request.
+  // and the lock compare follows the held request. A request taken before its
+  // page's entry became copying does not stall on it.
+  logic                 lock_stall;
   logic                 advance;
   logic                 e2_hold;
   logic                 e1_move;
@@ -230,14 +241,15 @@ module vet_lookup
   logic                 prefetch_write;
   logic                 prefetch_trigger;
 
-  assign advance = ~e2_valid | e2_probe | (tk_lk_ready & ~op_valid & ~lt_lk_e2_copying);
+  assign lock_stall = lt_lk_e2_copying & ~head_prior;
+  assign advance = ~e2_valid | e2_probe | (tk_lk_ready & ~op_valid & ~lock_stall);
   assign e2_hold = e2_valid & ~advance;
   assign e1_move = e1_valid & advance;
 
   assign e2_demand = e2_valid & ~e2_probe;
-  assign e2_send = e2_demand & ~lt_lk_e2_copying & (hit | e2_unmapped);
-  assign e2_miss = e2_demand & ~lt_lk_e2_copying & ~hit & ~e2_unmapped;
-  assign e2_lock = e2_demand & lt_lk_e2_copying;
+  assign e2_send = e2_demand & ~lock_stall & (hit | e2_unmapped);
+  assign e2_miss = e2_demand & ~lock_stall & ~hit & ~e2_unmapped;
+  assign e2_lock = e2_demand & lock_stall;
   assign dequeue = e2_send & tk_lk_ready & ~op_valid;
 
   assign squash = sweep_start | install_start | e2_miss | e2_lock;
@@ -322,7 +334,7 @@ module vet_lookup
       lock_wait <= 1'b0;
     end else if (e2_lock) begin
       lock_wait <= 1'b1;
-    end else if (lock_wait & ~lt_lk_e2_copying) begin
+    end else if (lock_wait & ~lock_stall) begin
       lock_wait <= 1'b0;
     end
   end
@@ -816,6 +828,7 @@ module vet_lookup
 
   assign lk_sq_table_idle = (demand_state == DEMAND_IDLE) & ~prefetch_in_flight
       & ~fetch_outstanding[0] & ~fetch_outstanding[1];
+  assign lk_sq_prior_clear = ~prior_left;
 
   assign lk_busy = queue_held | e1_valid | e2_valid | lock_wait | op_valid | lru_pending | lru_deferred
       | sweep_active | (demand_state != DEMAND_IDLE) | (prefetch_state != PREFETCH_IDLE)

@@ -35,6 +35,7 @@ module vet_migrate
   output logic [WORD_W-1:0]      sq_lk_update_entry,
   input  logic                   lk_sq_update_ready,
   input  logic                   lk_sq_table_idle,
+  input  logic                   lk_sq_prior_clear,  // the page's requests taken before the start have left E2
 
   // TRACKER
   input  logic                   tk_sq_done,
@@ -157,8 +158,10 @@ module vet_migrate
           end
         end
 
+        // Requests to the page taken before the start go to the tracker with
+        // the old mapping, so they must be ahead of the probe and the copies.
         WAIT_TABLE: begin
-          if (lk_sq_table_idle) begin
+          if (lk_sq_table_idle && lk_sq_prior_clear) begin
             sq_lk_probe_valid <= 1'b1;
             state <= PROBE;
           end
