@@ -166,7 +166,8 @@ req_ready is driven by a flop. It is low:
   reset has finished (`Remap cache sweep`_),
 * during a sweep after a write of TABLE_BASE or TABLE_GROUP,
 * while the lookup region sleeps. A sleeping engine takes its first request
-  two cycles after req_valid rises.
+  at the second rising edge after the edge that first samples req_valid
+  high.
 
 It may also be low while the pipeline is stalled (no free tracker slot, no
 response credit, a page lock, a remap miss and its replay). The testbench must
@@ -274,7 +275,7 @@ Id         Use
 0 to 63    Tracker slot fetches and write-backs. The id is the slot number,
            below TRACKER_SLOTS.
 64         Demand fetch of a remap table line (remap miss)
-65         Prefetch of the remap table line of the next page
+65         Prefetch of the remap table line of page DPN + 1, modulo 2^33
 66         Migration probe of the table line (reads the old entry)
 67 to 127  Never sent
 =========  =====================================================================
@@ -410,8 +411,8 @@ Remap cache sweep
 The remap macros power up with random contents. After every core reset the
 lookup writes all 256 rows of the eight macros to invalid before it accepts the
 first request. A write to TABLE_BASE or TABLE_GROUP starts the same sweep.
-req_ready stays low during the sweep, which takes 256 cycles. After the end
-of a core reset req_ready rises within 300 clk_core cycles.
+req_ready stays low during the sweep, which takes 256 cycles. req_ready
+rises within 300 clk_core cycles after core_rst_n rises.
 
 TABLE_BASE and TABLE_GROUP must be written only while no request is
 outstanding and the page-lock table is empty. Requests that are in flight when
@@ -424,8 +425,10 @@ Unmapped pages
 A request to a page that is not mapped is taken like any other. A read returns
 check word 0 and a write is dropped, without any channel command. Each one
 adds 1 to STATUS[31:16]. Unmapped entries are not installed in the remap
-cache, but the lookup remembers the last page that it found unmapped and
-answers further requests to it without a table fetch, until the next install
+cache, but the lookup remembers the last page that a demand fetch found
+unmapped (a prefetch that finds its page unmapped is dropped and changes
+nothing) and answers further requests to it without a table fetch, until the
+next install
 (demand fill, prefetch or migration), cache sweep or core reset. A page is
 therefore mapped only by a MIGRATE command or by a new table (TABLE_BASE or
 TABLE_GROUP written, which sweeps the cache), never by writing its entry in
@@ -526,9 +529,10 @@ across pages whose remap entries are cold after the first page. Half the
 requests are writes, chosen at random. rsp_ready is always high. The channel
 model answers a read command with beat 0 after 100 cycles and beat 1 in the
 next cycle, and returns command and write-beat credits 4 cycles after they are
-spent. The same run is repeated with round trips of 100 to 107 and 400 cycles
-and must reach the same rate. Only the directed latency run prints the latency
-figure.
+spent. The same run is repeated at each fixed round trip from 101 to 107
+cycles, with each read's round trip drawn at random from 100 to 107 cycles,
+and at 400 cycles, and must reach the same rate. Only the directed latency
+run prints the latency figure.
 
 The repeat workload runs the same way at a round trip of 100 cycles, with
 sequential data lines over cold pages after the first, but every data line is
@@ -574,7 +578,9 @@ Core reset alone
   not guard against this.
 * The same holds for a migration that has already ended. A migration counts
   in MIGRATIONS_DONE and frees its lock entry once its port has taken the
-  last write, so its copy writes can still wait in the new group's scheduler
+  last write, at most 5 clk_core cycles after its table write command is at
+  the port, and earlier while the port holds that command for lack of
+  credits, so its copy writes can still wait in the new group's scheduler
   and be lost with it. After a core reset, software must treat every page
   whose migration ended before the channels were known to be drained as
   undefined.
@@ -584,8 +590,11 @@ Ring reset alone
 
 * Clears the forwarder, the packet assembler and the ring half of the
   command handshake. The engine forgets its ring address.
-* ring_out_valid is low during the reset and for 16 cycles after it, and
-  bytes on ring_in during the reset are dropped.
+* ring_out_valid is low from the third clk_ring edge after ring_rst_n falls
+  (two synchronizer stages, one reset edge) until 16 cycles after the reset
+  ends, and bytes on ring_in during the reset are dropped.
+* A command handed to the core before a ring reset may or may not be carried
+  out, and its answer is lost.
 * The core half of the handshake is realigned through a synchronized copy of
   the ring reset. The core keeps serving requests and keeps its registers,
   lock table entries and any migration in progress.
@@ -621,12 +630,13 @@ ring_rst_n        The ring command toggle is cleared at the first   3 Tr, 30 ns
                   edge lost at the pin.
 ================  ================================================  ===============
 
-When the two resets overlap, each must still meet its own minimum. After a
-core reset the ring answers 0x03 for 2 to 3 more clk_ring cycles, and the
-remap cache sweep keeps req_ready low for about 256 cycles. After a ring reset
-ring_out_valid stays low for 16 clk_ring cycles, because the bytes inside the
-forwarder are lost, and the engine is not enumerated. A request in the first
-cycle after a core reset is held by the requester and taken after the sweep.
+When the two resets overlap, each must still meet its own minimum. An
+addressed command handed to the core (end of cycle t + 12) less than 3
+clk_ring cycles after core_rst_n rises may be answered 0x03. A later one is
+carried out. The remap cache sweep keeps req_ready low for about 256 cycles.
+After a ring reset the bytes inside the forwarder are lost (`Ring reset
+alone`_), and the engine is not enumerated. A request in the first cycle after
+a core reset is held by the requester and taken after the sweep.
 
 The first ring byte taken after a ring reset is the one sampled at the third
 rising clk_ring edge after ring_rst_n rises (the synchronized reset is high at
@@ -639,8 +649,8 @@ Clock gating seen at the ports
 ==============================
 
 Each region stops its clock when it has had no work for IDLE_CYCLES
-cycles. This is not visible at the ports except that a sleeping
-engine takes its first request two cycles after req_valid rises. A ring
+cycles. This is not visible at the ports except in the first request that
+a sleeping engine takes, as the rules on req_ready give. A ring
 command wakes the control region, idle or under traffic. Every read data,
 credit or fill for an outstanding fetch or write is taken whether or not the
 engine looks idle.
@@ -714,22 +724,26 @@ in the page-lock table (status 0x01) or refuses it when 32 entries are in use
 A page is treated as unmapped by the probe when entry bit 63 is 0 or its tag
 differs from DPN[32:10].
 
-On an engine with no other work, two steps follow a read beat after a fixed
-number of clk_core edges. They are counted from the edge that takes the last
-beat to the edge after which chN_cmd_valid is high.
+On an engine with no other work, the probe follows the last beat of the table
+fetch that the sequencer waits for in step 2, and the first copy read follows
+the probe's last beat, after a fixed number of clk_core edges. They are
+counted from the edge that takes the last beat to the edge after which
+chN_cmd_valid is high.
 
-==========================================  ==========================  =====
-From                                        To                          Edges
-==========================================  ==========================  =====
-Last beat of the table fetch (id 64 or 65)  Probe command (id 66)       11
-that the sequencer waits for in step 2
-Last beat of the probe                      First copy read of step 4   10
-==========================================  ==========================  =====
+============================================  ==========================  =====
+From                                          To                          Edges
+============================================  ==========================  =====
+Last beat of a demand fetch (id 64) that      Probe command (id 66)       11
+finds the page mapped
+Last beat of a prefetch (id 65), or of a      Probe command (id 66)       8
+demand fetch that finds the page unmapped
+Last beat of the probe                        First copy read of step 4   10
+============================================  ==========================  =====
 
 These are the register stages of the path through the lookup, the sequencer
 and the router, and the copy read takes the six stages E3 to E8 of a
-request. The testbench holds both counts exact, so a change of timing on the
-sequencer's path shows at the ports.
+request. The testbench holds the first and last rows exact, so a change of
+timing on the sequencer's path shows at the ports.
 
 A migration of an unmapped page therefore maps it without copying. The new
 check page must not be in use by another page. The engine does not check this.

@@ -227,8 +227,9 @@ A remap miss squashes E0 and E1. The table line is fetched with id 64 on the
 port of TABLE_GROUP. The fill writes the LRU way of the set, and the missing
 request and those behind it replay in order from E1, because E2 compares the
 macro outputs directly. When a request touches check line 0 of page P, the
-lookup steals one E1 cycle to probe DPN + 1. On a miss it prefetches that
-table line with id 65 and installs it in another stolen cycle. A sequential
+lookup steals one E1 cycle to probe DPN + 1, modulo 2^33. On a miss it
+prefetches that table line with id 65 and installs it in another stolen
+cycle. A sequential
 stream then finds each new page cached, at a cost of two bubbles in 512
 requests.
 
@@ -275,10 +276,11 @@ nothing. The sequencer takes entries in order, one at a time:
 6. It writes the new entry into the remap cache, frees the lock entry and
    counts the migration.
 
-While any entry is copying, the lookup issues no prefetch, and a table fill or
-prefetch for a locked page is dropped. The lock stall has priority over a
-remap miss. When the stall ends, the stalled request and those behind it replay
-from E1, so they read the rewritten entry.
+While any entry is copying, the lookup issues no prefetch, a prefetch fill
+that arrives while any entry is copying is dropped, and a demand fill of a
+mapped entry is installed. The lock stall has priority over a remap miss.
+When the stall ends, the stalled request and those behind it replay from E1,
+so they read the rewritten entry.
 
 The plan had the lock table hold only the page and its state, and let the
 stalled request continue from E2 when the lock cleared. We decided otherwise:
