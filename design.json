@@ -50,6 +50,7 @@
       "+test=ordering,remap_sets",
       "+test=fills,counterexamples",
       "+test=migration",
+      "+test=migration_accept",
       "+test=backpressure,write_credits",
       "+test=core_reset,ring_reset,migration_reset,response_reset",
       "+test=resets",

@@ -94,6 +94,7 @@ plusargs = [
   "+test=ordering,remap_sets",
   "+test=fills,counterexamples",
   "+test=migration",
+  "+test=migration_accept",
   "+test=backpressure,write_credits",
   "+test=core_reset,ring_reset,migration_reset,response_reset",
   "+test=resets",
