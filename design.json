@@ -55,7 +55,8 @@
       "+test=core_reset,ring_reset,migration_reset,response_reset",
       "+test=resets",
       "+test=repeat,chains",
-      "+test=idle_gates,repeat_deep"
+      "+test=idle_gates,repeat_deep",
+      "+test=idle_ready"
     ]
   },
   "spec": "doc/spec.rst",
