@@ -56,7 +56,8 @@
       "+test=resets",
       "+test=repeat,chains",
       "+test=idle_gates,repeat_deep",
-      "+test=idle_ready"
+      "+test=idle_ready",
+      "+test=answer_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -100,5 +100,6 @@ plusargs = [
   "+test=resets",
   "+test=repeat,chains",
   "+test=idle_gates,repeat_deep",
-  "+test=idle_ready"
+  "+test=idle_ready",
+  "+test=answer_reset"
 ]
