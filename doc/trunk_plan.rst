@@ -138,10 +138,17 @@ buffer    8,711       100    4, 4, 12       164.1       93.5
 control   492         45     2, 6           109.8       62.4
 ========  ==========  =====  =============  ==========  ==========
 
-In this estimate the lookup region comes out latest, at 186.8 + 175.9 =
-362.7 ps at SS and 225.0 ps at FF. The other regions, the free leaves and the
-macros are padded to 10 ps under it at SS, which is 352.7 ps, and to 218.8 ps
-at FF in the same proportion.
+A region's gate arrival is the hub's plus its branch stage, and its mean sink
+arrival adds the gate-to-sink figure above. The lookup region comes out
+latest, at 186.8 + 175.9 = 362.7 ps at SS and 122.5 + 102.5 = 225.0 ps at FF.
+The balance aims every other group at 10 ps under it at SS (352.7 ps), and a
+group takes a pad only while a whole pad fits under that target. The control
+region (187.1 + 109.8 = 296.9 ps), the free leaves and the macros are
+therefore padded to 352.7 ps at SS, and to 218.8 ps at FF in the same
+proportion. The tracker region (174.7 + 180.4 = 355.1 ps) already lies above
+the target and the buffer region (188.1 + 164.1 = 352.2 ps) lies within a pad
+under it, so neither takes a pad, and each keeps its own estimate at both
+corners (216.5 ps and 217.1 ps at FF).
 
 The plan's first target of 110 ps at the hub is not reachable with this
 outline: the mux alone costs 46 ps at SS, and the hub is 199 um of wire from
@@ -156,80 +163,58 @@ Arm lengths run from the hub to each tap as placed on the second netlist
 the shift clock run the tracker tap moved next to the hub (9 um), and the
 others are 82 to 89 um away.
 
-The stage model above was derived before routing, and the routed layouts of
-the present tree show where it is off. The trunk and arms arrive 10 to 24 ps
-earlier at SS than the model gives. The leaf trees route 10 to 25 ps earlier
-than their estimate, and by a different amount in each region (the lookup
-region, with the longest upper-level wires on M6 and M7, the most), so the
-region that the estimate puts last is not the one that comes last once
-routed. The planned arrivals are therefore taken from the two routed layouts
-of this tree (``runs/clock_rebalance.rst``: the layout with ICGx8DC gates and
-the one after the last hand-over change). Each gate keeps its own planned
-arrival, the mean of the two. All regions share one planned mean, the mean
-of the eight region means, because the balance aims every region at one
-target. Times are in ps, midway between early and late.
+The planned arrivals are those of the stage model above, which was derived
+before routing. Times are in ps, midway between early and late.
 
 ========  =========  =========  =========  =========
 region    gate SS    mean SS    gate FF    mean FF
 ========  =========  =========  =========  =========
-lookup    168.8      343.5      121.4      228.2
-tracker   161.8      343.5      115.6      228.2
-buffer    171.9      343.5      124.2      228.2
-control   166.6      343.5      119.5      228.2
+lookup    186.8      362.7      122.5      225.0
+tracker   174.7      355.1      112.8      216.5
+buffer    188.1      352.2      123.6      217.1
+control   187.1      352.7      122.8      218.8
 ========  =========  =========  =========  =========
-
-The latest sink may then lie up to 36.5 ps above the planned mean at SS
-before the insertion limit is reached. The routed layouts put it 14 to 29 ps
-above.
 
 Measured arrivals
 -----------------
 
 ``make check_clock`` on the layout of release 1.0 (commit 30ea188, in its
-``make signoff`` run of 2026-12-24; the earlier run on e82a373 gave the same
-arrivals), routed and extracted, in the functional mode.
+``make signoff`` run of 2026-12-24; ``make final`` on commit dee1531 rebuilt
+the same arrivals), routed and extracted, in the functional mode.
 Times are in ps, with the difference from the plan in parentheses.
 
 ========  ==============  ==============  ==============  ==============
 region    gate SS         mean SS         gate FF         mean FF
 ========  ==============  ==============  ==============  ==============
-lookup    164.4 (-4.4)    334.5 (-9.0)    117.5 (-3.9)    223.5 (-4.7)
-tracker   164.4 (+2.6)    344.7 (+1.2)    117.3 (+1.7)    229.3 (+1.1)
-buffer    171.4 (-0.5)    362.2 (+18.7)   123.6 (-0.6)    239.5 (+11.3)
-control   162.7 (-3.9)    339.6 (-3.9)    116.0 (-3.5)    223.0 (-5.2)
+lookup    164.4 (-22.4)   334.5 (-28.2)   117.5 (-5.0)    223.5 (-1.5)
+tracker   164.4 (-10.3)   344.7 (-10.4)   117.3 (+4.5)    229.3 (+12.8)
+buffer    171.4 (-16.7)   362.2 (+10.0)   123.6 (+0.0)    239.5 (+22.4)
+control   162.7 (-24.4)   339.6 (-13.1)   116.0 (-6.8)    223.0 (+4.2)
 ========  ==============  ==============  ==============  ==============
 
-The latest sink is at 372.8 ps at SS and 248.9 ps at FF, with 52.9 ps and
-36.5 ps of skew.
+The lookup region's mean misses the plan tolerance by 3.2 ps at SS, so this
+layout does not meet the plan. The latest sink is at 372.8 ps at SS and
+248.9 ps at FF, with 52.9 ps and 36.5 ps of skew.
 
 Planned arrivals, vet_engine_1300
 ---------------------------------
 
-The 1.3 GHz grade has the same outline, macros, pins, trunk, taps, gates and
-leaf-tree settings, so its tree is built by the same script and the stage
-model above holds for it. Its netlist differs (synthesis at 769 ps, SLVT
-cells swapped in by repair, more repair buffers), which moves the taps and
-the leaf loads a little. The planned arrivals of the grade are taken as for
-vet_engine, from two routed layouts of the grade with this tree: run A and
-the layout of commit 7a15d28 in ``runs/grade_1300_closure.rst``. Each gate
-keeps the mean of its two arrivals, and all regions share the mean of the
-eight region means. Times are in ps, midway between early and late.
+The 1.3 GHz grade has the same outline, macros, pins, hub, gates and
+leaf-tree settings, and its tree is built by the same script from the same
+cells. Its netlist differs (synthesis at 769 ps, SLVT cells swapped in by
+repair, more repair buffers), which moves the taps by about a micron and the
+leaf loads a little. Its planned arrivals are therefore derived from the same
+stage model in the same way, and they are the same as vet_engine's. Times
+are in ps, midway between early and late.
 
 ========  =========  =========  =========  =========
 region    gate SS    mean SS    gate FF    mean FF
 ========  =========  =========  =========  =========
-lookup    165.1      346.3      118.4      228.9
-tracker   165.7      346.3      118.6      228.9
-buffer    171.7      346.3      123.8      228.9
-control   163.9      346.3      117.3      228.9
+lookup    186.8      362.7      122.5      225.0
+tracker   174.7      355.1      112.8      216.5
+buffer    188.1      352.2      123.6      217.1
+control   187.1      352.7      122.8      218.8
 ========  =========  =========  =========  =========
-
-The buffer region's mean lay 19.8 and 23.0 ps above the shared mean at SS in
-those layouts, close to the 25 ps tolerance. Its leaf tree is the deepest
-(8,711 sinks), and the pads can only delay the other regions, so any further
-gain in that region's latency must come from its leaf tree, not from the
-balance. The latest sink stood at 373.6 and 376.1 ps at SS, 4 to 6 ps under
-the insertion limit.
 
 Limits
 ------
@@ -261,11 +246,9 @@ Known weaknesses
 
 - The balance works on estimated wire, which is 10 to 25 ps late and by a
   different amount in each region, so the routed region means spread by up to
-  28 ps (334.5 to 362.2 ps at SS on the layout after the last hand-over
-  change) and the skew reaches 52.9 ps of its 60 ps limit.
+  28 ps (334.5 to 362.2 ps at SS on the layout of release 1.0) and the skew
+  reaches 52.9 ps of its 60 ps limit.
 - The ring tree's balance rests on the estimated delay from the clk_ring pin
   to its mux. The routed trees differ by about 15 ps at FF in shift mode.
 - The taps follow the placed cells. A new netlist moves them, and with them the
   arm lengths above, by a few microns.
-- The balance of the leaf trees is done on estimated wire, so the routed means
-  can spread by 10 to 15 ps.
