@@ -185,27 +185,6 @@ buffer    188.1      352.2      123.6      217.1
 control   187.1      352.7      122.8      218.8
 ========  =========  =========  =========  =========
 
-Measured arrivals
------------------
-
-``make check_clock`` on the layout of release 1.0 (commit 30ea188, in its
-``make signoff`` run of 2026-12-24; ``make final`` on commit dee1531 rebuilt
-the same arrivals), routed and extracted, in the functional mode.
-Times are in ps, with the difference from the plan in parentheses.
-
-========  ==============  ==============  ==============  ==============
-region    gate SS         mean SS         gate FF         mean FF
-========  ==============  ==============  ==============  ==============
-lookup    164.4 (-22.4)   334.5 (-28.2)   117.5 (-5.0)    223.5 (-1.5)
-tracker   164.4 (-10.3)   344.7 (-10.4)   117.3 (+4.5)    229.3 (+12.8)
-buffer    171.4 (-16.7)   362.2 (+10.0)   123.6 (+0.0)    239.5 (+22.4)
-control   162.7 (-24.4)   339.6 (-13.1)   116.0 (-6.8)    223.0 (+4.2)
-========  ==============  ==============  ==============  ==============
-
-The lookup region's mean misses the plan tolerance by 3.2 ps at SS, so this
-layout does not meet the plan. The latest sink is at 372.8 ps at SS and
-248.9 ps at FF, with 52.9 ps and 36.5 ps of skew.
-
 Planned arrivals, vet_engine_1300
 ---------------------------------
 
@@ -225,6 +204,43 @@ tracker   174.7      355.1      112.8      216.5
 buffer    188.1      352.2      123.6      217.1
 control   187.1      352.7      122.8      218.8
 ========  =========  =========  =========  =========
+
+Measured arrivals
+-----------------
+
+``make check_clock`` on the layouts that ``make final`` and
+``make GRADE=1300 final`` built from commit bb4e5a3, routed and extracted, in
+the functional mode. Neither layout has been through a whole sign-off run.
+Times are in ps, with the difference from the plan in parentheses.
+
+vet_engine:
+
+========  ==============  ==============  ==============  ==============
+region    gate SS         mean SS         gate FF         mean FF
+========  ==============  ==============  ==============  ==============
+lookup    189.1 (+2.3)    355.8 (-6.9)    130.4 (+7.9)    234.4 (+9.4)
+tracker   164.9 (-9.8)    346.0 (-9.1)    118.0 (+5.2)    230.3 (+13.8)
+buffer    171.6 (-16.5)   362.8 (+10.6)   123.7 (+0.1)    239.7 (+22.6)
+control   187.0 (-0.1)    344.5 (-8.2)    128.9 (+6.1)    224.5 (+5.7)
+========  ==============  ==============  ==============  ==============
+
+vet_engine_1300:
+
+========  ==============  ==============  ==============  ==============
+region    gate SS         mean SS         gate FF         mean FF
+========  ==============  ==============  ==============  ==============
+lookup    190.3 (+3.5)    352.0 (-10.7)   132.0 (+9.5)    232.2 (+7.2)
+tracker   165.4 (-9.3)    353.3 (-1.8)    118.8 (+6.0)    237.8 (+21.3)
+buffer    171.6 (-16.5)   365.6 (+13.4)   124.6 (+1.0)    240.4 (+23.3)
+control   188.9 (+1.8)    340.7 (-12.0)   131.0 (+8.2)    219.8 (+1.0)
+========  ==============  ==============  ==============  ==============
+
+Every figure is within the plan tolerance, and the buffer region's mean at FF
+comes closest to it. The latest sink is at 376.5 ps at SS and 251.9 ps at FF
+for vet_engine (skew 48.7 ps and 37.8 ps), and at 374.6 ps and 249.9 ps for
+vet_engine_1300 (skew 43.2 ps and 33.2 ps). The release layouts (commits
+30ea188 and 57ece93) have no arm pads, and their lookup region's mean lies
+28.2 ps and 32.8 ps under the plan at SS, outside the tolerance.
 
 Limits
 ------
@@ -249,15 +265,24 @@ Known weaknesses
 ----------------
 
 - In shift mode the clk_scan port buffer adds about 22 ps ahead of the mux, so
-  the latest sink is about 22 ps later than in the functional mode (394.2 ps
-  at SS, 259.9 ps at FF, skew 52.9 and 51.5 ps, layout of release 1.0).
+  the latest sink is about 22 ps later than in the functional mode (397.9 ps
+  at SS, 262.9 ps at FF, skew 48.8 and 44.9 ps, vet_engine's layout above).
   This is reported, not bounded. Sign-off asks for a buffer at every port
   that switches, and clk_scan is a plain input in the functional mode.
-
 - The balance works on estimated wire, which is 10 to 25 ps late and by a
-  different amount in each region, so the routed region means spread by up to
-  28 ps (334.5 to 362.2 ps at SS on the layout of release 1.0) and the skew
-  reaches 52.9 ps of its 60 ps limit.
+  different amount in each region. The arm pads take up the lookup region's
+  share, and the routed region means at SS still spread by 18 ps on
+  vet_engine's layout above and 25 ps on vet_engine_1300's. The pads are set
+  from routed layouts of the present netlist, so a netlist that moves the
+  taps or the leaf trees can need a different set.
+- The stage model's leaf delays are early at FF. The buffer region, which
+  takes no pad, has its routed mean at FF 22.6 and 23.3 ps above its planned
+  217.1 ps on the layouts above, while at SS it is 11 to 14 ps above. No pad
+  can bring it earlier, so a slower leaf tree in that region would miss the
+  plan at FF first.
+- The lookup region's latest sink sets the insertion of vet_engine's layout
+  (376.5 ps at SS, 3.5 ps under the limit), because its arm pad moves the
+  whole region and its leaf tree spreads by 49 ps.
 - The ring tree's balance rests on the estimated delay from the clk_ring pin
   to its mux. The routed trees differ by about 15 ps at FF in shift mode.
 - The taps follow the placed cells. A new netlist moves them, and with them the

@@ -510,3 +510,21 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 
      - this table
+   * - trunk plan from the stage model, ``make final`` of both grades on dee1531, 4 threads each
+     - GDS; the release layouts' arrivals; ``make check_clock`` fails on the lookup mean at SS, 28.2 ps (vet_engine) and 32.8 ps (vet_engine_1300) under the plan
+     - +39.3, -0.0
+     - 0, -0.0
+     - +3.2, +8.0
+     - none
+     - 0
+     - same as the release layouts
+     - clock_rebalance.rst
+   * - pads in front of the lookup and control gates, ``make final`` of both grades on bb4e5a3
+     - GDS; ``make check_clock`` passes at both grades, worst buffer mean at FF +22.6 and +23.3 ps; ``make check-layout`` passes for vet_engine_1300 and fails hold (-2.5 ps) and slew for vet_engine
+     - +35.4, -1.1
+     - 0, -1.1
+     - +3.7, +8.0
+     - none
+     - 0
+     - 
+     - clock_rebalance.rst

@@ -52,7 +52,7 @@ hand-over change
 =============================  ===========  ==========  ===========
 
 Slack is the router's own, on its extraction, worst of both modes for hold.
-The region means of the last row, at SS and FF:
+The region means of the third row (ICGx8DC gates), at SS and FF:
 
 ========  =========  =========  =========  =========
 region    gate SS    mean SS    gate FF    mean FF
@@ -66,8 +66,82 @@ control   170.5      335.6      123.0      223.5
 The last row's netlist differs only by the hand-over condition, yet its
 buffer region came 18 ps later (mean 362.2 ps at SS) and its lookup region
 11 ps earlier (334.5 ps). The balance works on estimated wire, whose error
-differs by region (``doc/trunk_plan.rst``, Known weaknesses), so the planned
-arrivals of the trunk plan are now taken from these two routed layouts. The
-estimated wire of the clock nets does not follow set_wire_rc -clock in this
-router (a trial with M6 values gave the same tree to the picosecond), so
+differs by region (``doc/trunk_plan.rst``, Known weaknesses). For a while the
+trunk plan took its planned arrivals from these two layouts (commit 600b8f6,
+and from two layouts of vet_engine_1300 in 5cc8d52), which held a layout to a
+mean that contained it. The plan is again the stage model's (commit 5424b9d).
+The estimated wire of the clock nets does not follow set_wire_rc -clock in
+this router (a trial with M6 values gave the same tree to the picosecond), so
 that setting was left at M5.
+
+Arm pads
+--------
+
+Against the stage model's arrivals, ``make check_clock`` on ``make final`` of
+commit dee1531 (the arrivals of the release layouts, rebuilt at 4 threads)
+failed at both grades::
+
+   func  slow clk_core 27224 sinks, insertion 372.8 ps at u_router.g_port\[3\].u_port.staging_high\[143\]$_DFFE_PP_/CLK, skew 52.9 ps
+         lookup   gate  164.4 (plan  186.8), mean  334.5 (plan  362.7) over 5842 sinks
+         control  gate  162.7 (plan  187.1), mean  339.6 (plan  352.7) over 492 sinks
+   FAIL func slow: lookup mean 334.5 ps is more than 25 ps off the plan's 362.7
+
+vet_engine_1300 failed on the same figure, 329.9 ps. The balance aims at
+10 ps under the latest estimated region mean, which was the buffer region's
+(373.1 ps). The lookup region's estimate (357.2 ps) lay within a pad of that
+target and took none. Routed, its leaf tree came 22.7 ps under the estimate
+where the buffer region's came 10.9 ps under, and the trunk and arms arrive
+10 to 24 ps earlier at SS than the stage model gives, which also left the
+control gate 24.4 ps (22.5 ps at 769 ps) under its planned arrival.
+
+The tree stage now puts a BUFx4f in front of the lookup and control gates
+(``arm_pad_regions``), and leaves these regions out of the latest estimated
+mean. The pad adds about 23 ps at SS. The control region takes one pad less in
+the balance, so its mean moves by less than 5 ps. A first trial that kept both regions in
+the latest mean gave the same pad counts at both grades, and they are left out
+so that an arm pad cannot raise the other groups' target.
+
+======================  ============  ============  ==============  ==============
+Layout                  insertion     skew          worst plan      router setup,
+                        SS (ps)       SS (ps)       difference      hold (ps)
+======================  ============  ============  ==============  ==============
+vet_engine, dee1531     372.8         52.9          -28.2 lookup    +39.3, +3.2
+                                                    mean SS
+vet_engine, bb4e5a3     376.5         48.7          +22.6 buffer    +35.4, +3.7
+                                                    mean FF
+1300, dee1531           376.1         57.6          -32.8 lookup    -0.0, +8.0
+                                                    mean SS
+1300, bb4e5a3           374.6         43.2          +23.3 buffer    -1.1, +8.0
+                                                    mean FF
+======================  ============  ============  ==============  ==============
+
+Setup and hold are the router's own figures from ``make final``, the worst
+of both modes. The per-region figures are in ``doc/trunk_plan.rst``. The
+lookup region now sets vet_engine's insertion, 3.5 ps under the limit, and
+the buffer region's mean at FF, which the pads do not touch, stays closest to
+the tolerance.
+
+vet_engine_1300's setup at the router's extraction goes from -0.0 to -1.1 ps,
+on the channel read data into u_router.g_port[1].u_port.rd_data_q[81]. The
+port budgets count from the mean clock arrival, which the lookup pad moves
+about 4 ps later. The setup ECO trimmed the path's input cell to +0.1 ps, and
+the extraction after its routing read -1.1 ps. SLVT cells fell from 8.98% to
+5.91% (``make GRADE=1300 check-vt`` passes).
+
+``make check-layout`` (sign-off's placement, macros, grid, routing, slack and
+electrical checks) on the two layouts of bb4e5a3:
+
+* vet_engine_1300 passes all six, setup +11.1 ps (func, SS) and hold +5.0 ps
+  (func) and +3.8 ps (shift) at FF.
+* vet_engine fails two. Hold at FF misses by 1.4 ps (func) and 2.5 ps
+  (shift) on the channel read data into port 0 (ch0_rd_data[253] to
+  u_router.g_port[0].u_port.rd_data_q[253], 4 and 10 endpoints), where the
+  router's extraction gave no worse than +6.2 ps and +3.7 ps, so the ECO's
+  trigger of 3 ps left them alone. The slew on the net of rebuffer12415, a
+  repair buffer that drives rd_data_q[198], is 364.9 ps against 320 ps, and
+  the final stage's own report shows it too (343.2 ps). Neither is a clock
+  net, and neither missed on the release layout. Setup is +47.0 ps.
+
+The whole sign-off, the equivalence proofs and the gate-level runs were not
+run on these layouts.
+

@@ -23,7 +23,7 @@ Figures of vet_engine come from the whole `make signoff` run on a clean checkout
 | setup and hold, router's own extraction | at least 0 | +39.3 ps SS, +3.2 ps FF func, +3.3 ps FF shift | -0.0 ps SS, +8.0 ps FF func, +8.0 ps FF shift | `make final` |
 | clk_core insertion delay, flops and macros | at most 380 ps | 372.8 ps SS and 248.9 ps FF in func; clk_scan in shift 394.2 ps SS, 259.9 ps FF (reported, not bounded) | 376.1 ps SS and 248.7 ps FF in func; clk_scan in shift 397.6 ps SS, 259.7 ps FF | `make check_clock` |
 | clk_core skew | at most 60 ps | 52.9 ps SS, 36.5 ps FF; clk_scan in shift 52.9 ps SS, 51.5 ps FF | 57.6 ps SS, 38.0 ps FF; clk_scan in shift 57.6 ps SS, 48.3 ps FF | `make check_clock` |
-| region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 18.7 ps (buffer mean, SS) | all within the grade's plan, worst 23.0 ps (buffer mean, SS) | `make check_clock`, `doc/trunk_plan.rst` |
+| region gate and mean arrival against the trunk plan | within 25 ps | missed: lookup mean 334.5 ps at SS, 28.2 ps under the plan's 362.7 ps; the flow of bb4e5a3 meets it on a layout not yet signed off, worst 22.6 ps (buffer mean, FF) | missed: lookup mean 329.9 ps at SS, 32.8 ps under; the flow of bb4e5a3 meets it on a layout not yet signed off, worst 23.3 ps (buffer mean, FF) | `make check_clock`, `doc/trunk_plan.rst` |
 | flops behind clock gates | at least 90% | 98.43% (27,168 of 27,602) | 98.43% | `make check-gating` |
 | SLVT share of cells | at most 28% | 0% | 8.98% (by setup repair; 2.3 mW of leakage) | `make check-vt` |
 | sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | 996 | bench (sign-off) |
@@ -45,7 +45,8 @@ Figures of vet_engine come from the whole `make signoff` run on a clean checkout
 - Gate-level simulation of vet_engine_1300: one run of 24 answers a read one cycle over the bench's bound, under traffic that only the final netlist's random start makes. The extra cycle is fill arbitration among three ports that the channel's jitter brought together, which the interface allows and the locked bench's bound leaves out (`signoff/pending`, `tb/NOTES.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. A change of the RTL would lay out and sign off both grades again, so it is left for a later release. The pick also ends the second-worst register path of vet_engine_1300 (slot_waiting to handover_to, +1.9 ps at the router's extraction, `runs/release_1.2.rst`), and a round-robin turn adds a mask and a second priority stage ahead of that register, so the path would have to be reshaped first (reasoned from the path, not tried).
 - Release runs of 1.2 (`SIGNOFF_ARGS=--release`, `runs/release_1.2.rst`): vet_engine_1300's failed on the mutant bar (the main bench alone catches 22 of 30) and on the gate-level run above, with every other check passed. vet_engine's failed on the mutant bar alone (23 of 30), as release 1.1's did.
-- Thin margins of vet_engine_1300, met: setup +7.5 ps and hold +2.4 ps at sign-off, skew 57.6 of 60 ps, insertion 376.1 of 380 ps, the buffer region's mean 23.0 of 25 ps from the plan. vet_engine keeps +47.2 ps, 52.9 ps and 372.8 ps.
+- Clock trunk plan: the 25 ps target against the trunk plan is missed on the signed-off layouts of both grades. The plan's arrivals come from its stage model (`doc/trunk_plan.rst`), and the lookup region's mean lies 28.2 ps (vet_engine) and 32.8 ps (vet_engine_1300) under it at SS, so the work is not complete on these layouts. The flow of commit bb4e5a3 puts a pad in front of the lookup and control gates, and `make check_clock` passes on the layouts it builds at both grades, with the buffer region's mean at FF 22.6 and 23.3 ps over the plan. Those layouts have not been through a whole sign-off run. Sign-off's layout checks (`make check-layout`) pass on vet_engine_1300's, while vet_engine's fails hold at FF by 1.4 ps (func) and 2.5 ps (shift) on channel read data into port 0 and the slew limit on one repair buffer's net (364.9 of 320 ps), and vet_engine_1300's setup at the router's extraction reads -1.1 ps on a channel input (`runs/clock_rebalance.rst`). The change goes into the next layout, with the RTL repairs, which must close these.
+- Thin margins of vet_engine_1300, met: setup +7.5 ps and hold +2.4 ps at sign-off, skew 57.6 of 60 ps, insertion 376.1 of 380 ps. vet_engine keeps +47.2 ps, 52.9 ps and 372.8 ps.
 
 ## Use
 
