@@ -39,14 +39,6 @@ names beyond the gates' region suffix.
   gate a single first buffer, that buffer is moved to the row above the gate.
   The builder places it where its own topology wants it, up to 25 um away,
   and the gate then drove that wire (``runs/clock_rebalance.rst``).
-- The lookup and control regions have a BUFx4f in front of their gate, beside
-  it at the tap (``arm_pad_regions``). Routed, the trunk and arms arrive 10 to
-  24 ps earlier at SS than the stage model below gives, and the lookup leaf
-  tree up to 25 ps earlier than its estimate. Without the pad the lookup
-  region's mean fell 28 to 33 ps under its planned arrival at SS and the
-  control gate 22 to 24 ps under (``runs/clock_rebalance.rst``). The pad adds
-  about 23 ps at SS. The stage model leaves it out, because it makes up for
-  delay that the model gives and the routed tree does not have.
 - Each tap also has a BUFx4f on the same arm, which drives the ungated flops
   nearest to that tap, the region's enable flop among them. These are the
   free leaves.
@@ -64,11 +56,10 @@ names beyond the gates' region suffix.
   leaf buffer. A macro that is early gets further copies of its own buffer in
   front of it, which step by about 16 ps where a BUFx4f would step by 40 ps.
   A group takes a pad only while the whole pad fits under a target 10 ps below
-  the latest estimated mean of a region without an arm pad
-  (``balance_offset``), since an arm pad would raise that target for every
-  group. The routed leaf trees come out 10 to 25 ps earlier than their
-  estimate, while the macros' short wires route as estimated, so padding up to
-  the estimated mean put the latest macros over the insertion limit.
+  the latest region's estimated mean (``balance_offset``). The routed leaf
+  trees come out 10 to 25 ps earlier than their estimate, while the macros'
+  short wires route as estimated, so padding up to the estimated mean put the
+  latest macros over the insertion limit.
 - The ring tree (clk_ring, 400 flops) has its mux placed 2 um east of the core
   mux and is padded behind it with BUFx4f cells. In shift mode clk_scan drives
   both trees as one clock, so the ring's mean sink arrival is brought to the
@@ -80,9 +71,8 @@ names beyond the gates' region suffix.
 The trunk uses inverters because an ASAP7 buffer at SS costs about 30 ps even
 unloaded, against 15 to 25 ps for an INVx13 stage.
 
-Arms are not balanced against each other. They differ only in upper-metal
-wire (31 to 95 um), about 13 ps from the shortest to the longest, which the
-leaf balance takes up.
+Arms are not padded. They differ only in upper-metal wire (31 to 95 um), about
+13 ps from the shortest to the longest, which the leaf balance takes up.
 
 Layers and wire
 ---------------

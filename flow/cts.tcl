@@ -275,18 +275,6 @@ foreach iterm [sinks_of $hub_net] {
   }
 }
 
-# ARM PADS
-# Routed, the trunk and arms arrive 10 to 24 ps earlier at SS than the trunk
-# plan's stage model, and the lookup leaf tree up to 25 ps earlier than its
-# estimate. The lookup mean and the control gate then fell 22 to 33 ps under
-# the plan, so these regions get a pad in front of their gate.
-foreach region $arm_pad_regions {
-  set gate [dict get $gates $region]
-  lassign [dict get $taps $region] tap_x tap_y
-  new_buffer -load_pins [list [pin_name [$gate findITerm CLK]]] -buffer_cell $pad_cell \
-    -buffer_name clock_arm_pad_$region -net_name clock_arm_pad_${region}_out -location [list [expr {$tap_x - 2.0}] $tap_y]
-}
-
 # TRUNK PLACEMENT
 detailed_placement
 foreach inst [concat [list $mux] $trunk_cells [dict values $gates]] {
@@ -296,10 +284,10 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # BRANCH ARRIVALS
-# The arms are not balanced against each other. They differ only in
-# upper-metal wire, about 15 ps from the shortest to the longest once routed,
-# and the leaf balance takes up the difference. The estimate doubles that
-# spread, and padding on it made the short arm late.
+# The arms differ only in upper-metal wire, about 15 ps from the shortest to
+# the longest once routed, so they are left unpadded and the leaf balance takes
+# up the difference. The estimate doubles that spread, and padding on it made
+# the short arm late.
 dict for {region gate} $gates {
   puts [format "TRUNK %-8s gate clock %.1f ps" $region [arrival [pin_name [$gate findITerm CLK]]]]
 }
@@ -507,11 +495,7 @@ set latest 0.0
 dict for {group item} $groups {
   set sample [sample_of [sinks_below [lindex $item 0]] $balance_sample]
   dict set means $group [mean_arrival $sample]
-  # An arm pad makes up for routing that the estimate does not see, so a
-  # region with one would raise every other group's target
-  if {[lsearch -exact $arm_pad_regions $group] < 0} {
-    set latest [expr {max($latest, [dict get $means $group])}]
-  }
+  set latest [expr {max($latest, [dict get $means $group])}]
 }
 dict for {port other_mux} $other_muxes {
   set net [output_net $other_mux]

@@ -127,7 +127,6 @@ set trunk_stage_cells {INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L}
 set branch_cell INVx13_ASAP7_75t_L
 set free_leaf_cell BUFx4f_ASAP7_75t_L
 set pad_cell BUFx4f_ASAP7_75t_L
-set arm_pad_regions {lookup control}  ;# a pad buffer in front of the gate, at the tap
 set pad_step 20.0                    ;# ps, first guess of one pad buffer at SS
 set pad_limit 16
 set balance_offset 10                ;# ps at SS, pads aim this far under the latest estimated region mean
