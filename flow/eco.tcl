@@ -11,13 +11,30 @@ proc endpoint_object {name} {
   return [get_ports $name]
 }
 
+# Sign-off reads the inputs whose delay cells are trimmed for setup with more
+# hold slack than the router does, so their ends are left alone while they
+# meet hold at all
 proc hold_misses {} {
   set names {}
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::eco_hold_trigger] {
+    set start [get_property $path startpoint]
+    if {[get_property $path slack] >= 0 && [trimmed_input [get_full_name $start]]} {
+      continue
+    }
     lappend names [get_full_name [get_property $path endpoint]]
   }
   return [lsort -unique $names]
+}
+
+proc trimmed_input {name} {
+  if {![info exists ::trimmed_inputs]} {
+    set ::trimmed_inputs {}
+    foreach port [get_ports -quiet -filter "direction == input" $::eco_setup_inputs] {
+      dict set ::trimmed_inputs [get_full_name $port] 1
+    }
+  }
+  return [dict exists $::trimmed_inputs $name]
 }
 
 # Ends reached from the scan inputs, which have nanoseconds of setup slack
@@ -28,6 +45,21 @@ proc scan_hold_misses {} {
   }
   foreach path [find_timing_paths -from [get_ports $::eco_scan_inputs] -path_delay min -scenes fast \
     -group_path_count 1000 -endpoint_path_count 1 -slack_max $::eco_scan_hold_margin] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $names]
+}
+
+# Ends reached from the input ports that sign-off times against another
+# reference register than the router does
+proc port_hold_misses {} {
+  set names {}
+  set ports [get_ports -quiet -filter "direction == input" $::eco_port_inputs]
+  if {[llength $ports] == 0} {
+    return $names
+  }
+  foreach path [find_timing_paths -from $ports -path_delay min -scenes fast \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::eco_port_hold_margin] {
     lappend names [get_full_name [get_property $path endpoint]]
   }
   return [lsort -unique $names]
@@ -47,14 +79,22 @@ proc worst_hold {name} {
 # ECO margin; a second cell goes in front of the first only when the largest
 # is not enough.
 proc mend_hold {mode} {
-  global eco_hold_margin eco_scan_hold_margin eco_delay_cells touched_nets new_cells
+  global eco_hold_margin eco_scan_hold_margin eco_port_hold_margin eco_delay_cells touched_nets new_cells
   set block [ord::get_db_block]
   set misses [hold_misses]
   set scan_misses [scan_hold_misses]
+  set port_misses [port_hold_misses]
   puts "ECO $mode: [llength $misses] hold endpoints below $::eco_hold_trigger ps at FF,\
-    [llength $scan_misses] from the scan inputs below $eco_scan_hold_margin ps"
-  foreach name [lsort -unique [concat $misses $scan_misses]] {
-    set margin [expr {[lsearch -exact $scan_misses $name] >= 0 ? $eco_scan_hold_margin : $eco_hold_margin}]
+    [llength $scan_misses] from the scan inputs below $eco_scan_hold_margin ps,\
+    [llength $port_misses] from the other inputs below $eco_port_hold_margin ps"
+  foreach name [lsort -unique [concat $misses $scan_misses $port_misses]] {
+    set margin $eco_hold_margin
+    if {[lsearch -exact $port_misses $name] >= 0} {
+      set margin [expr {max($margin, $eco_port_hold_margin)}]
+    }
+    if {[lsearch -exact $scan_misses $name] >= 0} {
+      set margin [expr {max($margin, $eco_scan_hold_margin)}]
+    }
     set before [worst_hold $name]
     set iterm [$block findITerm $name]
     if {$iterm ne "NULL"} {
@@ -108,11 +148,20 @@ proc worst_through {cell check} {
 }
 
 proc trim_setup {} {
-  global eco_hold_margin eco_setup_trigger eco_trim_cells touched_nets new_cells
+  global eco_hold_margin eco_setup_trigger eco_input_setup_trigger eco_trim_cells touched_nets new_cells
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_trigger]
+  set triggers [lrepeat [llength $paths] $eco_setup_trigger]
   puts "ECO func: [llength $paths] setup endpoints below $eco_setup_trigger ps at SS"
-  foreach path $paths {
+  set ports [get_ports -quiet -filter "direction == input" $::eco_setup_inputs]
+  if {[llength $ports] > 0} {
+    set input_paths [find_timing_paths -from $ports -path_delay max -scenes slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $eco_input_setup_trigger]
+    puts "ECO func: [llength $input_paths] setup endpoints from the inputs below $eco_input_setup_trigger ps at SS"
+    set paths [concat $paths $input_paths]
+    lappend triggers {*}[lrepeat [llength $input_paths] $eco_input_setup_trigger]
+  }
+  foreach path $paths trigger $triggers {
     set name [get_full_name [get_property $path endpoint]]
     set before [get_property $path slack]
     set cells {}
@@ -126,7 +175,7 @@ proc trim_setup {} {
     set changes {}
     foreach cell $cells {
       set index [lsearch -exact $eco_trim_cells [get_property $cell ref_name]]
-      while {$index < [llength $eco_trim_cells] - 1 && [worst_through $cell max] < $eco_setup_trigger} {
+      while {$index < [llength $eco_trim_cells] - 1 && [worst_through $cell max] < $trigger} {
         set master [get_property $cell ref_name]
         replace_cell $cell [lindex $eco_trim_cells [incr index]]
         if {[worst_through $cell min] < $eco_hold_margin} {
@@ -147,6 +196,70 @@ proc trim_setup {} {
 }
 
 # READ
+# Scan enable nets run from placement's buffers to the gates and enable flops
+# that the tree stage moved to the taps. The timer checks no slew on nets held
+# by case analysis, so scan_en and scan_mode are set free to find the pins over
+# the limit. The pins of each net that are over get a buffer of their own.
+proc mend_slew {} {
+  global eco_slew_cell touched_nets new_cells
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 1}
+  set loads {}
+  foreach line [split $report "\n"] {
+    if {[llength $line] == 5 && [lindex $line 4] eq "(VIOLATED)"} {
+      set iterm [$block findITerm [lindex $line 0]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: slew report names [lindex $line 0], which is no connected instance pin"
+      }
+      # A driver over the limit is mended by the buffer in front of its loads
+      if {[$iterm getIoType] eq "INPUT"} {
+        dict lappend loads [[$iterm getNet] getName] [list $iterm [lindex $line 0]]
+      }
+    }
+  }
+  puts "ECO func: [dict size $loads] nets with pins over the slew limit, scan ports free"
+  dict for {net iterms} $loads {
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach load $iterms {
+      lassign $load iterm name
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [endpoint_object $name]
+    }
+    # Halfway from the driver to the pins' centre, so that neither the
+    # driver's wire nor the buffer's is the whole distance
+    set driver [[$block findNet $net] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "ECO: net $net has no driving instance pin"
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set location [list [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2000.0}] \
+      [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2000.0}]]
+    # The tree stage holds the clock gates; they are released for this edit only
+    set held {}
+    foreach load $iterms {
+      set inst [[lindex $load 0] getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    set cell [insert_buffer -buffer_cell $eco_slew_cell -load_pins $pins -location $location \
+      -buffer_name eco_slew -net_name eco_slew_net]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    lappend new_cells [get_full_name $cell]
+    lappend touched_nets $net
+    puts "ECO func $net: [llength $pins] pins over the slew limit moved to [get_full_name $cell] at $location um"
+  }
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 define_corners {*}$corners
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
@@ -187,6 +300,9 @@ if {$mode eq "func"} {
   trim_setup
 }
 mend_hold $mode
+if {$mode eq "func"} {
+  mend_slew
+}
 if {[llength $new_cells] > 0} {
   report_checks -path_delay max -scene slow -through [get_pins [lmap cell $new_cells {string cat $cell /A}]] \
     -format end -group_path_count 20 -digits 1

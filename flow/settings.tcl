@@ -157,6 +157,14 @@ set eco_hold_trigger 3               ;# ps at FF, pins below it are mended
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set eco_scan_inputs {}                ;# ports whose paths get the larger scan hold margin, none at 851 ps
 set eco_scan_hold_margin 5
+# Sign-off takes the port budgets from another reference register than the
+# router, and read a channel input's hold at FF 10 ps shorter, so the data
+# inputs are padded to a larger margin
+set eco_port_inputs {req_* rsp_ready ch*_credit ch*_rd_*}
+set eco_port_hold_margin 15
+set eco_setup_inputs {}              ;# input ports whose delay cells are trimmed up to the next trigger
+set eco_input_setup_trigger 0
+set eco_slew_cell BUFx4f_ASAP7_75t_L
 set eco_setup_trigger 0              ;# ps at SS, functional endpoints below it get their delay cells trimmed
 set eco_trim_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
