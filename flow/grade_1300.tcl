@@ -42,11 +42,11 @@ set eco_hold_margin 10
 set eco_scan_inputs scan_in*
 set eco_scan_hold_margin 20
 
-# Sign-off read the channel read data into the port registers 19 ps slower at
-# SS than the router, against a later reference register, while the router's
-# hold repair had left up to 48 ps of hold slack at FF on them. Their delay
-# cells are trimmed until the router reads 25 ps of setup slack, and their hold
-# is left at the grade's margin.
+# Sign-off read the channel read data into the port registers 19 to 35 ps
+# slower at SS than the router, against a later reference register and with a
+# port buffer's long wire, while the router's hold repair had left up to 48 ps
+# of hold slack at FF on them. Their delay cells are trimmed until the router
+# reads 45 ps of setup slack, and their hold is left at the grade's margin.
 set eco_port_inputs {}
 set eco_setup_inputs {req_* rsp_ready ch*}
-set eco_input_setup_trigger 25
+set eco_input_setup_trigger 45
