@@ -199,38 +199,39 @@ Measured arrivals
 -----------------
 
 ``make check_clock`` on the layouts that ``make final`` and
-``make GRADE=1300 final`` built from commit bb4e5a3, routed and extracted, in
-the functional mode. Neither layout has been through a whole sign-off run.
-Times are in ps, with the difference from the plan in parentheses.
+``make GRADE=1300 final`` build from the commit of release 1.3, routed and
+extracted, in the functional mode. Times are in ps, with the difference from
+the plan in parentheses.
 
 vet_engine:
 
 ========  ==============  ==============  ==============  ==============
 region    gate SS         mean SS         gate FF         mean FF
 ========  ==============  ==============  ==============  ==============
-lookup    189.1 (+2.3)    355.8 (-6.9)    130.4 (+7.9)    234.4 (+9.4)
-tracker   164.9 (-9.8)    346.0 (-9.1)    118.0 (+5.2)    230.3 (+13.8)
-buffer    171.6 (-16.5)   362.8 (+10.6)   123.7 (+0.1)    239.7 (+22.6)
-control   187.0 (-0.1)    344.5 (-8.2)    128.9 (+6.1)    224.5 (+5.7)
+lookup    174.4 (-12.4)   351.5 (-11.2)   125.4 (+2.9)    237.5 (+12.5)
+tracker   159.8 (-14.9)   335.2 (-19.9)   113.6 (+0.8)    220.0 (+3.5)
+buffer    174.3 (-13.8)   354.1 (+1.9)    125.4 (+1.8)    236.7 (+19.6)
+control   173.5 (-13.6)   335.5 (-17.2)   124.9 (+2.1)    222.2 (+3.4)
 ========  ==============  ==============  ==============  ==============
+
+Every figure is within the plan tolerance. The latest sink is at 363.9 ps at
+SS and 248.1 ps at FF, with 32.9 ps and 32.7 ps of skew.
 
 vet_engine_1300:
 
 ========  ==============  ==============  ==============  ==============
 region    gate SS         mean SS         gate FF         mean FF
 ========  ==============  ==============  ==============  ==============
-lookup    190.3 (+3.5)    352.0 (-10.7)   132.0 (+9.5)    232.2 (+7.2)
-tracker   165.4 (-9.3)    353.3 (-1.8)    118.8 (+6.0)    237.8 (+21.3)
-buffer    171.6 (-16.5)   365.6 (+13.4)   124.6 (+1.0)    240.4 (+23.3)
-control   188.9 (+1.8)    340.7 (-12.0)   131.0 (+8.2)    219.8 (+1.0)
+lookup    164.6 (-22.2)   324.0 (-38.7)   118.0 (-4.5)    216.4 (-8.6)
+tracker   165.8 (-8.9)    346.5 (-8.6)    118.7 (+5.9)    230.1 (+13.6)
+buffer    170.9 (-17.2)   346.2 (-6.0)    123.0 (-0.6)    227.3 (+10.2)
+control   161.3 (-25.8)   316.9 (-35.8)   115.2 (-7.6)    208.6 (-10.2)
 ========  ==============  ==============  ==============  ==============
 
-Every figure is within the plan tolerance, and the buffer region's mean at FF
-comes closest to it. The latest sink is at 376.5 ps at SS and 251.9 ps at FF
-for vet_engine (skew 48.7 ps and 37.8 ps), and at 374.6 ps and 249.9 ps for
-vet_engine_1300 (skew 43.2 ps and 33.2 ps). The release layouts (commits
-30ea188 and 57ece93) have no arm pads, and their lookup region's mean lies
-28.2 ps and 32.8 ps under the plan at SS, outside the tolerance.
+The grade misses the plan tolerance at SS in the lookup region's mean
+(38.7 ps under) and in the control region's gate and mean (25.8 ps and
+35.8 ps under). The latest sink is at 355.5 ps at SS and 236.4 ps at FF,
+with 43.0 ps and 33.2 ps of skew.
 
 Limits
 ------
@@ -255,24 +256,19 @@ Known weaknesses
 ----------------
 
 - In shift mode the clk_scan port buffer adds about 22 ps ahead of the mux, so
-  the latest sink is about 22 ps later than in the functional mode (397.9 ps
-  at SS, 262.9 ps at FF, skew 48.8 and 44.9 ps, vet_engine's layout above).
+  the latest sink is about 22 ps later than in the functional mode (385.3 ps
+  at SS, 259.1 ps at FF, skew 32.9 and 43.6 ps, vet_engine's layout above).
   This is reported, not bounded. Sign-off asks for a buffer at every port
   that switches, and clk_scan is a plain input in the functional mode.
 - The balance works on estimated wire, which is 10 to 25 ps late and by a
-  different amount in each region. The arm pads take up the lookup region's
-  share, and the routed region means at SS still spread by 18 ps on
-  vet_engine's layout above and 25 ps on vet_engine_1300's. The pads are set
-  from routed layouts of the present netlist, so a netlist that moves the
-  taps or the leaf trees can need a different set.
-- The stage model's leaf delays are early at FF. The buffer region, which
-  takes no pad, has its routed mean at FF 22.6 and 23.3 ps above its planned
-  217.1 ps on the layouts above, while at SS it is 11 to 14 ps above. No pad
-  can bring it earlier, so a slower leaf tree in that region would miss the
-  plan at FF first.
-- The lookup region's latest sink sets the insertion of vet_engine's layout
-  (376.5 ps at SS, 3.5 ps under the limit), because its arm pad moves the
-  whole region and its leaf tree spreads by 49 ps.
+  different amount in each region and each netlist. The routed region means
+  at SS spread by 19 ps on vet_engine's layout above and by 30 ps on
+  vet_engine_1300's, where the lookup and control regions come out early.
+  The balance can only delay a region, and a pad in front of the lookup gate
+  moved that region's latest sinks over the insertion limit before its mean
+  reached the plan (``runs/clock_rebalance.rst``).
+- The stage model's leaf delays are early at FF. The buffer region's routed
+  mean at FF lies 19.6 ps above its planned 217.1 ps on vet_engine's layout.
 - The ring tree's balance rests on the estimated delay from the clk_ring pin
   to its mux. The routed trees differ by about 15 ps at FF in shift mode.
 - The taps follow the placed cells. A new netlist moves them, and with them the

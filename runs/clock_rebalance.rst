@@ -145,3 +145,44 @@ electrical checks) on the two layouts of bb4e5a3:
 The whole sign-off, the equivalence proofs and the gate-level runs were not
 run on these layouts.
 
+
+The pads with the RTL of release 1.3
+------------------------------------
+
+The same tree on the netlists of release 1.3 (the RTL repairs, commit
+534c323) did not hold. ``make final`` and ``make check_clock`` at 8 threads:
+
+.. code-block:: text
+
+   vet_engine, pads
+   func  slow clk_core 27228 sinks, insertion 392.7 ps at u_lookup.u_remap_cache.lru\[0\]\[184\]$_DFFE_PP_/CLK, skew 50.0 ps
+         lookup   gate  202.0 (plan  186.8), mean  379.9 (plan  362.7) over 5846 sinks
+   FAIL func slow: clk_core insertion 392.7 ps over 380
+   FAIL func fast: lookup mean 250.4 ps is more than 25 ps off the plan's 225.0
+   vet_engine_1300, pads: router setup -5.1 ps after the ECO (u_tracker.e3_addr[14])
+
+The lookup gate came out 37.6 ps later than on the layout of bb4e5a3, and
+the tree stage's own estimate put the lookup region's mean at 400.3 ps. The
+region's sinks spread over about 38 ps at SS, while the plan's mean and the
+insertion limit leave it 17 ps, so a pad on its gate moves the latest sinks
+over the limit before the mean reaches the plan, and the late lookup clock
+takes setup time from the paths that it launches into the tracker. The pads
+were taken out again. Without them the layouts of release 1.3 come out as
+follows:
+
+======================  ============  ============  ====================  ==============
+Layout                  insertion     skew          worst plan            router setup,
+                        SS (ps)       SS (ps)       difference            hold (ps)
+======================  ============  ============  ====================  ==============
+vet_engine, pads        392.7         50.0          +25.4 lookup mean FF  +13.6, +3.1
+vet_engine, no pads     363.9         32.9          -19.9 tracker mean    +19.4, +5.5
+                                                    SS (passes)
+1300, pads              not run       not run       not run               -5.1, +8.0
+1300, no pads           355.5         43.0          -38.7 lookup mean SS  +15.9, +0.9
+======================  ============  ============  ====================  ==============
+
+The router figures of the layouts without pads are those after the ECO
+stage of commit bc6ca00 (``runs/release_1.3.rst``). vet_engine meets the plan
+without pads, and vet_engine_1300 misses it in the
+lookup region's mean (38.7 ps under) and in the control region's gate and
+mean (25.8 ps and 35.8 ps under), which stands in ``signoff/pending``.
