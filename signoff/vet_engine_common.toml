@@ -89,17 +89,14 @@ timescale = "1ns/1ps"
 plusargs = [
   "+test=workload",
   "+test=workload_sweep",
-  "+test=latency",
+  "+test=latency,idle_ready",
   "+test=misses,lru_sweep",
   "+test=ordering,remap_sets",
   "+test=fills,counterexamples",
-  "+test=migration",
-  "+test=migration_accept",
+  "+test=migration,migration_accept",
   "+test=backpressure,write_credits",
   "+test=core_reset,ring_reset,migration_reset,response_reset",
-  "+test=resets",
+  "+test=resets,answer_reset",
   "+test=repeat,chains",
-  "+test=idle_gates,repeat_deep",
-  "+test=idle_ready",
-  "+test=answer_reset"
+  "+test=idle_gates,repeat_deep"
 ]
