@@ -161,7 +161,12 @@ proc trim_setup {} {
     set paths [concat $paths $input_paths]
     lappend triggers {*}[lrepeat [llength $input_paths] $eco_input_setup_trigger]
   }
-  foreach path $paths trigger $triggers {
+  set floors [lrepeat [llength $triggers] $eco_hold_margin]
+  if {[llength $ports] > 0} {
+    set floors [concat [lrepeat [expr {[llength $paths] - [llength $input_paths]}] $eco_hold_margin] \
+      [lrepeat [llength $input_paths] $::eco_input_hold_floor]]
+  }
+  foreach path $paths trigger $triggers floor $floors {
     set name [get_full_name [get_property $path endpoint]]
     set before [get_property $path slack]
     set cells {}
@@ -178,7 +183,7 @@ proc trim_setup {} {
       while {$index < [llength $eco_trim_cells] - 1 && [worst_through $cell max] < $trigger} {
         set master [get_property $cell ref_name]
         replace_cell $cell [lindex $eco_trim_cells [incr index]]
-        if {[worst_through $cell min] < $eco_hold_margin} {
+        if {[worst_through $cell min] < $floor} {
           replace_cell $cell $master
           break
         }

@@ -46,7 +46,10 @@ set eco_scan_hold_margin 20
 # slower at SS than the router, against a later reference register and with a
 # port buffer's long wire, while the router's hold repair had left up to 48 ps
 # of hold slack at FF on them. Their delay cells are trimmed until the router
-# reads 45 ps of setup slack, and their hold is left at the grade's margin.
+# reads 45 ps of setup slack. Sign-off times them against a later register,
+# which gives them more hold slack than the router reads, so trimming may take
+# their hold at the router down to 0 ps.
 set eco_port_inputs {}
 set eco_setup_inputs {req_* rsp_ready ch*}
 set eco_input_setup_trigger 45
+set eco_input_hold_floor 0

@@ -164,6 +164,7 @@ set eco_port_inputs {req_* rsp_ready ch*_credit ch*_rd_*}
 set eco_port_hold_margin 15
 set eco_setup_inputs {}              ;# input ports whose delay cells are trimmed up to the next trigger
 set eco_input_setup_trigger 0
+set eco_input_hold_floor 5           ;# ps at FF, the least hold that trimming leaves on those inputs
 set eco_slew_cell BUFx4f_ASAP7_75t_L
 set eco_setup_trigger 0              ;# ps at SS, functional endpoints below it get their delay cells trimmed
 set eco_trim_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
