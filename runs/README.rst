@@ -528,3 +528,39 @@ command's record check compares later runs with it.
      - 0
      - 
      - clock_rebalance.rst
+   * - RTL repairs, ``make final`` of both grades on 534c323 with the arm pads, 8 threads
+     - GDS; ``make check_clock`` fails for vet_engine (insertion 392.7 ps, lookup mean at FF 25.4 ps over the plan)
+     - +13.6, -5.1
+     - 0, -13.9
+     - +3.1, +8.0
+     - none
+     - 0
+     - 117,987 and 118,068 synthesized
+     - clock_rebalance.rst
+   * - RTL repairs without the pads, ``make final`` of both grades on 7039d36
+     - GDS; ``make check_clock`` passes for vet_engine and fails for vet_engine_1300 (lookup mean 38.7 ps under the plan at SS)
+     - +19.4, +14.2
+     - 0, 0
+     - +3.3, +8.1
+     - none
+     - 0
+     - 135,402 and 134,913 placed, 68%
+     - release_1.3.rst
+   * - sign-off subset (slack, electrical) on the layouts of 7039d36
+     - vet_engine fails hold at FF (-6.3 / -7.2 ps, ch3_rd_data) and slew (18 scan enable pins); vet_engine_1300 fails setup (-13.7 ps, ch0_rd_data, 104 ends)
+     - +34.3, -13.7 (sign-off)
+     - 
+     - -7.2, +6.2 (sign-off)
+     - 
+     - 
+     - 
+     - release_1.3.rst
+   * - ECO stage with input margins and scan enable slew buffers, layouts of bc6ca00 (vet_engine) and b2472c2 (vet_engine_1300), sign-off subset
+     - vet_engine and vet_engine_1300 pass slack and electrical (vet_engine_1300 failed at -9.0 and -11.2 ps on the two steps before, release_1.3.rst)
+     - +34.3, +4.1 (sign-off)
+     - 0, 0
+     - +1.3, +6.2 (sign-off)
+     - 
+     - 
+     - 
+     - release_1.3.rst
