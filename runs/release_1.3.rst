@@ -186,3 +186,62 @@ judged by the same subset:
    * - vet_engine_1300, inputs trimmed to 45 ps down to 0 ps of router hold
      - +19.9, -4.5, +3.0
      - slack and electrical pass (setup +4.1 ps, hold +6.2 ps)
+
+vet_engine
+----------
+
+``make signoff SIGNOFF_ARGS=--record PNR_THREADS=8`` on a clean clone of
+542ba8a with an empty build folder under /var/cache and an empty HOME
+(2026-12-26, 14:37 to 16:29 UTC, with the layout built in the first
+6 minutes). A first run on 62c1ae2 was stopped after 11 minutes, when its
+design check failed at 15 bench runs (at most 12); 542ba8a joins the three
+new tests to runs of their kind.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 921 s
+   PASS  coverage     3 of 3 items passed, 1434 s
+   PASS  gatesim      24 of 24 items passed, 2859 s
+   PASS  mutants      2 of 2 items passed, 3944 s
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   PASS  slack        36 of 36 items passed, 1010 s
+   PASS  clocks       13 of 13 items passed, 6058 s
+   SIGNOFF PASS vet_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   11 passed, 0 failed
+
+The own checks after it passed 11 of 11, ``make check_clock`` against the
+trunk plan's stage-model arrivals among them. The final DEF of this run and
+the one that the later commits build (``make final`` in the working tree,
+ECO stage of b2472c2) have the same SHA-256, because vet_engine trims no
+input. ``runs/signoff.csv`` holds the run's record figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.0 to 1.2
+     - release 1.3
+   * - setup slack, func SS, worst path
+     - +47.2 ps, rsp_ready into the response FIFO
+     - +34.3 ps, slot_waiting[204] to handover_to[2]
+   * - hold slack at FF, func / shift
+     - +5.2 / +4.1 ps
+     - +2.3 / +1.3 ps
+   * - clk_core insertion SS / FF, skew SS (``make check_clock``)
+     - 372.8 / 248.9 ps, 52.9 ps
+     - 363.9 / 248.1 ps, 32.9 ps
+   * - worst region against the trunk plan
+     - lookup mean 28.2 ps under (stage model)
+     - tracker mean 19.9 ps under
+   * - synthesized cells, placed cells
+     - 117,783, 134,672
+     - 117,971, 135,484
+   * - power at TT, static drop VDD / VSS (estimates)
+     - 154.2 mW, 1.89% / 2.12%
+     - 154.4 mW, 1.58% / 2.12%
+   * - coverage, lines / branches
+     - 98.6% / 98.0%
+     - 98.6% / 98.0%
+   * - mutants, ordinary run / main bench alone
+     - 27 of 30 / 23 of 30
+     - 27 of 30 / 24 of 30
