@@ -564,3 +564,21 @@ command's record check compares later runs with it.
      - 
      - 
      - release_1.3.rst
+   * - vet_engine whole sign-off: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 542ba8a, 2026-12-26 14:37 to 16:29
+     - SIGNOFF PASS, 27 passed; own checks 11 of 11
+     - +34.3 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - none
+     - 0 (sign-off)
+     - 117,971 synthesized, 135,484 placed, 68.4%
+     - release_1.3.rst
+   * - vet_engine_1300 whole sign-off: ``make signoff GRADE=1300 SIGNOFF_ARGS=--record`` on a clean clone of 7e89828, 2026-12-26 16:04 to 18:00
+     - SIGNOFF PASS, 27 passed; own checks 10 passed, check_clock open (trunk plan missed)
+     - +4.1 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - none
+     - 0 (sign-off)
+     - 118,052 synthesized, 134,791 placed, SLVT 5.53%
+     - release_1.3.rst

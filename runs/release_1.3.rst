@@ -245,3 +245,32 @@ input. ``runs/signoff.csv`` holds the run's record figures.
    * - mutants, ordinary run / main bench alone
      - 27 of 30 / 23 of 30
      - 27 of 30 / 24 of 30
+
+vet_engine_1300
+---------------
+
+``make signoff GRADE=1300 SIGNOFF_ARGS=--record PNR_THREADS=8`` on a clean
+clone of 7e89828 with an empty build folder under /var/cache and an empty
+HOME (2026-12-26, 16:04 to 18:00 UTC, partly beside the end of vet_engine's
+run):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1082 s
+   PASS  gatesim      24 of 24 items passed, 2953 s
+   PASS  mutants      2 of 2 items passed, 4209 s
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   PASS  clocks       13 of 13 items passed, 6551 s
+   SIGNOFF PASS vet_engine_1300: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   open: check_clock (signoff/pending)
+   10 passed, 0 failed
+
+Setup is +4.1 ps at SS (scan_in[15] into the ring forwarder, a crossing
+bounded to one clk_core period) and +5.58 ns in shift, hold at FF +7.9 ps
+(func) and +6.2 ps (shift). Power at TT is 167.5 mW with 2.3 mW of leakage,
+and the static drop 1.70% on VDD and 2.30% on VSS (estimates). Coverage is
+98.6% of lines and 97.8% of branches, and the mutant check catches 26 of 30
+with the extra bench and 23 of 30 with the main bench alone (survivors 1, 11,
+13 and 28 of all modules, 98 and 101 of control). The gate-level runs passed
+24 of 24, so the pending row of the earlier netlist's 88-cycle answer was
+right to go. ``make check_clock`` fails against the trunk plan, as listed.

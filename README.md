@@ -10,7 +10,7 @@ Release 1.3 (`runs/release_1.3.rst`) repairs three faults of the RTL, which both
 
 **vet_engine is signed off in both modes at both corners.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 542ba8a (2026-12-26, 14:37 to 16:29 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable, and every own check passed, `make check_clock` against the trunk plan among them (`runs/release_1.3.rst`). The later commits change the ECO stage only in steps that vet_engine does not use, and its final DEF built from them is the same file.
 
-SIGNOFF_STATUS_1300
+**vet_engine_1300 passes sign-off, but its layout misses the trunk plan.** `make signoff GRADE=1300 SIGNOFF_ARGS=--record` on a clean clone of commit 7e89828 (2026-12-26, 16:04 to 18:00 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable. Of the own checks after it, `make check_clock` fails against the trunk plan and stands in `signoff/pending`; the others passed (`runs/release_1.3.rst`).
 
 **The work is not complete.** The statement of work asks the routed design to meet the trunk plan's figures, and vet_engine_1300's layout misses the 25 ps tolerance at SS in the lookup region's mean clock arrival (38.7 ps under the plan) and in the control region's gate and mean (25.8 ps and 35.8 ps under), listed in `signoff/pending`. vet_engine's layout meets the plan. The release runs of 1.0, 1.1 and 1.2 failed sign-off's mutant bar, and no release run of 1.3 has been made (`release-mutants` in `signoff/pending`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
@@ -20,27 +20,27 @@ Figures of vet_engine come from its whole `make signoff` run on a clean clone of
 
 | target | limit | vet_engine (851 ps) | vet_engine_1300 (769 ps) | source |
 |---|---|---|---|---|
-| setup at SS, func and shift (sign-off, extracted) | slack at least 0 at the grade's period | +34.3 ps func (slot_waiting into handover_to in the tracker), +5.56 ns shift | P1300_SETUP | sign-off |
-| hold at FF, func and shift (sign-off) | at least 0 | +2.3 ps func, +1.3 ps shift | P1300_HOLD | sign-off |
+| setup at SS, func and shift (sign-off, extracted) | slack at least 0 at the grade's period | +34.3 ps func (slot_waiting into handover_to in the tracker), +5.56 ns shift | +4.1 ps func (scan_in[15] into the ring forwarder, a crossing bounded to one clk_core period), +5.58 ns shift | sign-off |
+| hold at FF, func and shift (sign-off) | at least 0 | +2.3 ps func, +1.3 ps shift | +7.9 ps func, +6.2 ps shift | sign-off |
 | setup and hold, router's own extraction | at least 0 | +19.4 ps SS, +7.2 ps FF func, +5.5 ps FF shift | +19.9 ps SS, -4.5 ps FF func (ch0_rd_data[144], an input that sign-off times against a later register and reads at no less than +6.2 ps), +3.0 ps FF shift | `make final` |
 | clk_core insertion delay, flops and macros | at most 380 ps | 363.9 ps SS and 248.1 ps FF in func; clk_scan in shift 385.3 ps SS, 259.1 ps FF (reported, not bounded) | 355.5 ps SS and 236.4 ps FF in func; clk_scan in shift 376.6 ps SS, 247.2 ps FF | `make check_clock` |
 | clk_core skew | at most 60 ps | 32.9 ps SS, 32.7 ps FF; clk_scan in shift 32.9 ps SS, 43.6 ps FF | 43.0 ps SS, 33.2 ps FF; clk_scan in shift 43.1 ps SS, 36.4 ps FF | `make check_clock` |
 | region gate and mean arrival against the trunk plan | within 25 ps | all within, worst 19.9 ps (tracker mean, SS) | missed: lookup mean 38.7 ps under at SS, control gate 25.8 ps and mean 35.8 ps under | `make check_clock`, `doc/trunk_plan.rst` |
 | flops behind clock gates | at least 90% | 98.43% (27,172 of 27,606) | 98.43% | `make check-gating` |
 | SLVT share of cells | at most 28% | 0% | 5.53% (by setup repair) | `make check-vt` |
-| sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | P1300_RATE | bench (sign-off) |
-| sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 998 | P1300_REPEAT | bench (sign-off) |
-| remap hit to channel port | at most 9 cycles | 8 | P1300_HIT | bench (sign-off) |
-| power at TT on the workload | reported | 154.4 mW (estimate) | P1300_POWER | sign-off |
-| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.58% VDD, 2.12% VSS (estimate, typical-only macro models) | P1300_IR | sign-off |
+| sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | 996 | bench (sign-off) |
+| sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 998 | 998 | bench (sign-off) |
+| remap hit to channel port | at most 9 cycles | 8 | 8 | bench (sign-off) |
+| power at TT on the workload | reported | 154.4 mW (estimate) | 167.5 mW (2.3 mW leakage, estimate) | sign-off |
+| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.58% VDD, 2.12% VSS (estimate, typical-only macro models) | 1.70% VDD, 2.30% VSS (estimate) | sign-off |
 | starting utilization, outline 1.2:1 | 63% | 64.1% on the outline frozen at 62.9% (RTL freeze), core 221.40 x 184.68 um | 64.3%, same core | floorplan stage |
 | die area, outline frozen at RTL freeze | at most 41,770 um2 | 41,769.9 um2 (223.560 x 186.840 um) | 41,769.9 um2 | sign-off goals |
-| synthesized cells at 64 slots | about 80,000 planned | 117,971 (planned size corrected in `doc/spec.rst`) | P1300_CELLS | sign-off |
+| synthesized cells at 64 slots | about 80,000 planned | 117,971 (planned size corrected in `doc/spec.rst`) | 118,052 | sign-off |
 | router DRC, overflow | none | 0 markers, no overflow | 0 markers, no overflow | `make final`, sign-off routing |
-| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | P1300_OWN | `make signoff` own checks |
-| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | P1300_COV | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 24 of 30 (short of the bar) | P1300_MUT | sign-off |
-| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, 2,127 crossings each taken by an entry | P1300_CDC | sign-off |
+| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
+| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | 98.6% of lines, 97.8% of branches | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 24 of 30 (short of the bar) | 26 of 30 and 18 of 20 with the extra bench | sign-off |
+| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, 2,127 crossings each taken by an entry | passes, 2,127 crossings | sign-off |
 ## Open items
 
 - Clock trunk plan of vet_engine_1300: the 25 ps target against the trunk plan is missed at SS (lookup mean 38.7 ps under, control gate 25.8 ps and mean 35.8 ps under, `vet_engine_1300/check_clock` in `signoff/pending`). The balance can only delay a region and works on estimated wire, and a pad in front of the lookup and control gates moved vet_engine's lookup sinks over the 380 ps insertion limit and took setup time from the paths out of the lookup region (`runs/clock_rebalance.rst`). Meeting the plan needs the lookup region's leaf tree, which spreads over about 38 ps, built tighter.
@@ -49,7 +49,7 @@ Figures of vet_engine come from its whole `make signoff` run on a clean clone of
 - Tests of the RTL repairs that do not reach everything: no run has requests waiting behind missing response credits while their page becomes copying; the scoreboard does not predict an unmapped page's requests taken after its entry became copying; the answer word checker runs only in `make sim-gates`, so sign-off's benches run answer_reset with its port checks alone (`runs/release_1.3.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. The pick ends a register path of the tracker (slot_waiting to handover_to, the worst clk_core register path of vet_engine at the router's extraction, +19.4 ps), and a round-robin turn adds a mask and a second priority stage ahead of that register, so the path would have to be reshaped first (reasoned from the path, not tried).
 - Port budgets: sign-off and the router take the input and output budgets from different reference registers, so the ECO stage keeps fixed margins on the input paths (`runs/release_1.3.rst`). A new layout can need other margins.
-- Thin margins: vet_engine's hold at FF (+2.3 ps func, +1.3 ps shift, on scan and ring crossing paths), vet_engine_1300's setup at SS (SETUP_1300).
+- Thin margins: vet_engine's hold at FF (+2.3 ps func, +1.3 ps shift, on scan and ring crossing paths), vet_engine_1300's setup at SS (+4.1 ps) and its router hold at FF on trimmed inputs (-4.5 ps at the router, at least +6.2 ps at sign-off).
 
 ## Use
 
