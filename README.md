@@ -39,12 +39,12 @@ Figures of vet_engine come from its whole `make signoff` run on a clean clone of
 | router DRC, overflow | none | 0 markers, no overflow | 0 markers, no overflow | `make final`, sign-off routing |
 | equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | both proofs pass, 16 chains pass, no control output unknown | `make signoff` own checks |
 | coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | 98.6% of lines, 97.8% of branches | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 24 of 30 (short of the bar) | 26 of 30 and 18 of 20 with the extra bench | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 24 of 30 (short of the bar) | 26 of 30 and 18 of 20 with the extra bench; the main bench alone 23 of 30 (short of the bar) | sign-off |
 | clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, 2,127 crossings each taken by an entry | passes, 2,127 crossings | sign-off |
 ## Open items
 
 - Clock trunk plan of vet_engine_1300: the 25 ps target against the trunk plan is missed at SS (lookup mean 38.7 ps under, control gate 25.8 ps and mean 35.8 ps under, `vet_engine_1300/check_clock` in `signoff/pending`). The balance can only delay a region and works on estimated wire, and a pad in front of the lookup and control gates moved vet_engine's lookup sinks over the 380 ps insertion limit and took setup time from the paths out of the lookup region (`runs/clock_rebalance.rst`). Meeting the plan needs the lookup region's leaf tree, which spreads over about 38 ps, built tighter.
-- Function: the release bar of the mutant check (the main bench alone caught 23 of 30 at 851 ps and 22 of 30 at 769 ps in the release runs of 1.2, bar 26; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt`, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4). The migration run places no lock-table insert in each cycle around the free of the only entry, so survivor 11 of the 769 ps draw passes at that period (`make lock-insert-probe`).
+- Function: the release bar of the mutant check (the main bench alone catches 24 of 30 at 851 ps and 23 of 30 at 769 ps in the whole runs of 1.3, bar 26, and the release runs of 1.2 failed on it; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt`, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4). The migration run places no lock-table insert in each cycle around the free of the only entry, so survivor 11 of the 769 ps draw passes at that period (`make lock-insert-probe`).
 - Bench checks that a correct design can fail: the answer limit of `write_credits` while a port waits for write-beat credits leaves out the fill arbitration that the channel's jitter brings, so a gate-level run from a random start can exceed it by a cycle, as one did on vet_engine_1300's earlier netlist (`tb/NOTES.rst`). No check of the bench is weakened.
 - Tests of the RTL repairs that do not reach everything: no run has requests waiting behind missing response credits while their page becomes copying; the scoreboard does not predict an unmapped page's requests taken after its entry became copying; the answer word checker runs only in `make sim-gates`, so sign-off's benches run answer_reset with its port checks alone (`runs/release_1.3.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. The pick ends a register path of the tracker (slot_waiting to handover_to, the worst clk_core register path of vet_engine at the router's extraction, +19.4 ps), and a round-robin turn adds a mask and a second priority stage ahead of that register, so the path would have to be reshaped first (reasoned from the path, not tried).
