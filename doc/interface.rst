@@ -665,7 +665,10 @@ three datapath regions share one busy term, which includes the control
 region's busy. The control region wakes while a ring command waits for the
 core (the synchronized command toggle has flipped) and while the ring reset,
 synchronized into clk_core, is high. The three datapath regions share one
-wake term: req_valid through its ungated flop, or the control region's wake.
+wake term: req_valid through its ungated flop, a request taken at the edge
+that samples the term (req_valid and req_ready both high), or the control
+region's wake. A request taken in a region's last on cycle therefore keeps
+the region on, and req_ready stays high behind it.
 
 ==================  ========================================================
 Case                Edges the gate passes

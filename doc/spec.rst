@@ -363,9 +363,12 @@ datapath regions share one busy term, so a pulse between them is never lost.
 The control region sleeps on its own and talks to the datapath only while its
 busy keeps the datapath running.
 
-The lookup wakes on req_valid, captured by an ungated flop. req_ready comes
-from an ungated flop and is low while the lookup sleeps, so a sleeping engine
-takes its first request two cycles after req_valid rises. The core-side
+The lookup wakes on req_valid, captured by an ungated flop. The request
+handshake of the present cycle (req_valid and req_ready) is a wake input too,
+because a request taken at the coming edge is work that no busy flag shows
+yet. req_ready comes from an ungated flop and is low while the lookup
+sleeps, so a sleeping engine takes its first request two cycles after
+req_valid rises. The core-side
 synchronizer of the ring handshake sits on the ungated leaf at the control tap
 and its output wakes the control region. Ungated flops are limited to these,
 the enable flops, the reset synchronizers and the ring domain, so at least 90%

@@ -554,9 +554,12 @@ module vet_engine #(
   // another sends it a pulse would lose it, and the enables take two cycles
   logic datapath_busy;
   logic datapath_wake;
+  logic request_taken;
 
+  // A request taken at the coming edge is work that no busy flag shows yet
+  assign request_taken = req_valid & req_ready;
   assign datapath_busy = lk_busy | lt_busy | tk_busy | rt_busy | ct_busy;
-  assign datapath_wake = lk_wake | ct_wake;
+  assign datapath_wake = lk_wake | request_taken | ct_wake;
   assign region_busy = {ct_busy, datapath_busy, datapath_busy, datapath_busy};
   assign region_wake = {ct_wake, datapath_wake, datapath_wake, datapath_wake};
 
