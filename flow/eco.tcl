@@ -265,6 +265,188 @@ proc mend_slew {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
+# CLOCK BALANCE AGAINST THE TRUNK PLAN
+# The tree stage balances the regions on estimated wire, and a new netlist can
+# route a region's leaves more than the plan tolerance early. Such a region gets
+# pad buffers between its gate and its leaf tree until its mean sink arrival is
+# within eco_clock_window of the plan at both corners. A pad that puts the
+# region's latest sink over the insertion limit or its mean more than the window
+# late is taken out again.
+proc plan_section {lines title} {
+  set body {}
+  set inside 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [string trim [lindex $lines $index]]
+    set next [string trim [lindex $lines [expr {$index + 1}]]]
+    if {[regexp {^-{3,}$} $next]} {
+      set inside [expr {$line eq $title}]
+      incr index
+      continue
+    }
+    if {$inside} {
+      lappend body $line
+    }
+  }
+  if {[llength $body] == 0} {
+    error "ECO: the trunk plan has no section '$title'"
+  }
+  return $body
+}
+
+proc read_trunk_plan {path title} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set limits [dict create]
+  foreach line [plan_section $lines Limits] {
+    if {[regexp {^(insertion delay|plan tolerance)\s+([0-9.]+)$} $line -> name value]} {
+      dict set limits $name $value
+    }
+  }
+  set planned [dict create]
+  foreach line [plan_section $lines $title] {
+    if {[llength $line] == 5 && [regexp {^[a-z]+$} [lindex $line 0]] \
+        && [string is double -strict [lindex $line 2]] && [string is double -strict [lindex $line 4]]} {
+      dict set planned [lindex $line 0] [dict create slow [lindex $line 2] fast [lindex $line 4]]
+    }
+  }
+  if {[dict size $limits] != 2 || [dict size $planned] == 0} {
+    error "ECO: cannot read the limits and the planned means of '$title' in $path"
+  }
+  return [list $limits $planned]
+}
+
+proc clock_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match $::gate_master_pattern [$master getName]]} {
+      set found [concat $found [clock_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [concat $found [clock_sinks [$output getNet]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean and latest arrival of a sample of sinks, midway between early and late
+proc sink_arrivals {pins corner} {
+  set sum 0.0
+  set latest 0.0
+  foreach pin $pins {
+    sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+    set value ""
+    foreach line [split $report "\n"] {
+      if {[regexp {\(\S+ \^\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $line -> rise_early rise_late fall_early fall_late]} {
+        if {[string is double -strict $rise_early]} {
+          set value [expr {($rise_early + $rise_late) / 2.0}]
+        } else {
+          set value [expr {($fall_early + $fall_late) / 2.0}]
+        }
+        break
+      }
+    }
+    if {$value eq ""} {
+      error "ECO: no clock arrival at $pin in $corner"
+    }
+    set sum [expr {$sum + $value}]
+    set latest [expr {max($latest, $value)}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $latest]
+}
+
+proc region_timing {region pins planned} {
+  set result [dict create]
+  foreach corner {slow fast} {
+    lassign [sink_arrivals $pins $corner] mean latest
+    dict set result $corner [dict create mean $mean latest $latest off [expr {$mean - [dict get $planned $region $corner]}]]
+  }
+  puts [format "ECO func clock %-8s mean %.1f ps SS (%+.1f), %.1f ps FF (%+.1f), latest %.1f ps SS" $region \
+    [dict get $result slow mean] [dict get $result slow off] [dict get $result fast mean] [dict get $result fast off] \
+    [dict get $result slow latest]]
+  return $result
+}
+
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+proc balance_clock {} {
+  global eco_clock_window eco_clock_pad_limit eco_clock_pad_cell eco_clock_sample touched_nets new_cells
+  lassign [read_trunk_plan $::env(TRUNK_PLAN) $::env(TRUNK_ARRIVALS)] limits planned
+  set tolerance [dict get $limits "plan tolerance"]
+  set insertion [dict get $limits "insertion delay"]
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $::gate_master_pattern [[$inst getMaster] getName]] \
+        && [regexp $::gate_region_pattern [$inst getName] -> region] && [dict exists $planned $region]} {
+      dict set gates $region $inst
+    }
+  }
+  if {[dict size $gates] != [dict size $planned]} {
+    error "ECO: found gates for [dict keys $gates], the plan names [dict keys $planned]"
+  }
+  dict for {region gate} $gates {
+    set all [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set step [expr {max(1, [llength $all] / $eco_clock_sample)}]
+    set pins {}
+    for {set index 0} {$index < [llength $all]} {incr index $step} {
+      lappend pins [lindex $all $index]
+    }
+    set timing [region_timing $region $pins $planned]
+    set early [expr {-min([dict get $timing slow off], [dict get $timing fast off])}]
+    if {$early <= $tolerance} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set pads 0} {$pads < $eco_clock_pad_limit && $early > $eco_clock_window} {incr pads} {
+      set gate_net [[$gate findITerm GCLK] getNet]
+      set loads {}
+      foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set held [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      set pad [$block findInst [get_full_name [insert_buffer -buffer_cell $eco_clock_pad_cell -load_pins [get_pins $loads] \
+        -location $location -buffer_name eco_clock_$region -net_name eco_clock_${region}_net]]]
+      $gate setDoNotTouch $held
+      set timing [region_timing $region $pins $planned]
+      if {[dict get $timing slow latest] > $insertion || [dict get $timing fast off] > $eco_clock_window} {
+        puts "ECO func clock $region: pad [$pad getName] taken out again"
+        remove_pad $pad
+        break
+      }
+      lappend new_cells [$pad getName]
+      lappend touched_nets [$gate_net getName]
+      set early [expr {-min([dict get $timing slow off], [dict get $timing fast off])}]
+    }
+  }
+}
+
 define_corners {*}$corners
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
@@ -302,6 +484,7 @@ global_route -start_incremental
 set touched_nets {}
 set new_cells {}
 if {$mode eq "func"} {
+  balance_clock
   trim_setup
 }
 mend_hold $mode

@@ -135,17 +135,26 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha256
 route: $(ROUTE_DIR)/$(TOP).odb
 
 # ECO
-# Hold repair on the extracted layout, one mode after the other, then each
-# mode is timed on the last extraction as in the final stage
+# The clock balance against the trunk plan, setup trimming and hold repair on
+# the extracted layout, one mode after the other, then each mode is timed on
+# the last extraction as in the final stage. The stamp takes only the plan's
+# limits and the grade's planned arrivals, so a new table of measured arrivals
+# does not rerun the stage.
+TRUNK_PLAN := doc/trunk_plan.rst
+plan_of = awk -v arrivals="$(TRUNK_ARRIVALS)" '/^-+$$/ { keep = (previous == arrivals || previous == "Limits") } \
+  keep { print } { previous = $$0 }' $(TRUNK_PLAN)
+
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(ROUTE_DIR)/inputs.sha256 flow/eco.tcl flow/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT) | $(strip_build); \
-	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|ECO|FINAL|TRIALS); } > $@.new
+	   $(call settings_of,DESIGN AND KIT|PLACEMENT|CLOCK TREE|ROUTING|ECO|FINAL|TRIALS); \
+	   echo "TRUNK_ARRIVALS=$(TRUNK_ARRIVALS)"; $(plan_of); } > $@.new
 	$(refresh_stamp)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
 	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 	RESULTS=$(@D) MODE=func INPUT=$(ROUTE_DIR)/$(TOP).odb OUTPUT=$(@D)/$(TOP)_func.odb \
+	  TRUNK_PLAN=$(TRUNK_PLAN) TRUNK_ARRIVALS="$(TRUNK_ARRIVALS)" \
 	  $(PNR) -threads $(PNR_THREADS) -exit flow/eco.tcl > $(@D)/eco_func.log 2>&1 \
 	  || { tail -n 30 $(@D)/eco_func.log; exit 1; }
 	RESULTS=$(@D) MODE=shift INPUT=$(@D)/$(TOP)_func.odb OUTPUT=$@ \
