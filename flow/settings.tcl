@@ -152,11 +152,19 @@ set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO
-set eco_hold_margin 5                ;# ps at FF on extracted wires, for pins that miss hold
-set eco_hold_trigger 3               ;# ps at FF, pins below it are mended
+set eco_clock_pad_cell BUFx12f_ASAP7_75t_L ;# the leaf trees' smallest cell, about 14 ps at SS behind a gate
+set eco_clock_window 20              ;# ps, a padded region's mean comes this close to the plan at both corners
+set eco_clock_pad_limit 2
+set eco_clock_sample 400             ;# sinks timed for a region's mean
+
+# Sign-off's extraction read hold at FF a little shorter than the router's on
+# a functional end (-0.16 ps) and on an end behind a scan input (-0.8 ps), so
+# ends within 6 ps are padded to 8 ps and those behind the scan inputs to 12 ps
+set eco_hold_margin 8                ;# ps at FF on extracted wires, for pins that miss hold
+set eco_hold_trigger 6               ;# ps at FF, pins below it are mended
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set eco_scan_inputs {}                ;# ports whose paths get the larger scan hold margin, none at 851 ps
-set eco_scan_hold_margin 5
+set eco_scan_inputs scan_in*          ;# ports whose paths get the larger scan hold margin
+set eco_scan_hold_margin 12
 # Sign-off takes the port budgets from another reference register than the
 # router, and read a channel input's hold at FF 10 ps shorter, so the data
 # inputs are padded to a larger margin
