@@ -53,3 +53,8 @@ set eco_port_inputs {}
 set eco_setup_inputs {req_* rsp_ready ch*}
 set eco_input_setup_trigger 45
 set eco_input_hold_floor 0
+
+# Sign-off counts the ports' BUFx4 driver (10.5 ps on scan_in[15] into the
+# ring forwarder) where the router counts none, and read that functional path
+# 0.1 ps short of setup, so delay cells come out of ends below 15 ps
+set eco_setup_trigger 15
