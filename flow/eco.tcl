@@ -267,7 +267,7 @@ proc mend_slew {} {
 
 # CLOCK BALANCE AGAINST THE TRUNK PLAN
 # The tree stage balances the regions on estimated wire, and a new netlist can
-# route a region's leaves more than the plan tolerance early. Such a region gets
+# route a region's leaves more than the plan tolerance off. An early region gets
 # pad buffers between its gate and its leaf tree until its mean sink arrival is
 # within eco_clock_window of the plan at both corners. A pad that puts the
 # region's latest sink over the insertion limit or its mean more than the window
@@ -377,6 +377,31 @@ proc region_timing {region pins planned} {
   return $result
 }
 
+# Buffers between a gate and its leaf cells, which drive no sink themselves
+proc upper_clock_cells {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set leaf 0
+    foreach load [$output getITerms] {
+      set load_master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ([$load_master isSequential] || [$load_master isBlock])} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend found $inst
+      set found [concat $found [upper_clock_cells $output]]
+    }
+  }
+  return $found
+}
+
 proc remove_pad {pad} {
   set input [[$pad findITerm A] getNet]
   set output [[$pad findITerm Y] getNet]
@@ -388,6 +413,44 @@ proc remove_pad {pad} {
   }
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output
+}
+
+# The tree stage sizes the upper levels for estimated wire, and on a region
+# spread wider than its box they load the gate and each other more than they
+# speed the leaves. A region more than the tolerance late has its upper
+# buffers stepped down to eco_clock_upper_cell, and they go back where the
+# region is no earlier after it or comes out more than the window early.
+proc step_down_upper {region gate pins planned late} {
+  global eco_clock_upper_from eco_clock_upper_cell eco_clock_window touched_nets new_cells
+  set changed {}
+  foreach inst [upper_clock_cells [[$gate findITerm GCLK] getNet]] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $eco_clock_upper_from $master] >= 0} {
+      replace_cell [get_cells [$inst getName]] $eco_clock_upper_cell
+      lappend changed [list $inst $master]
+    }
+  }
+  set timing [region_timing $region $pins $planned]
+  set after [expr {max([dict get $timing slow off], [dict get $timing fast off])}]
+  set early [expr {-min([dict get $timing slow off], [dict get $timing fast off])}]
+  if {$after >= $late || $early > $eco_clock_window} {
+    foreach item $changed {
+      lassign $item inst master
+      replace_cell [get_cells [$inst getName]] $master
+    }
+    puts "ECO func clock $region: [llength $changed] upper buffers put back"
+    return
+  }
+  foreach item $changed {
+    set inst [lindex $item 0]
+    lappend new_cells [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER" && [[$iterm getNet] getSigType] ne "GROUND"} {
+        lappend touched_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts "ECO func clock $region: [llength $changed] upper buffers stepped down to $eco_clock_upper_cell"
 }
 
 proc balance_clock {} {
@@ -414,6 +477,11 @@ proc balance_clock {} {
       lappend pins [lindex $all $index]
     }
     set timing [region_timing $region $pins $planned]
+    set late [expr {max([dict get $timing slow off], [dict get $timing fast off])}]
+    if {$late > $tolerance} {
+      step_down_upper $region $gate $pins $planned $late
+      continue
+    }
     set early [expr {-min([dict get $timing slow off], [dict get $timing fast off])}]
     if {$early <= $tolerance} {
       continue

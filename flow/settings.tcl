@@ -156,6 +156,8 @@ set eco_clock_pad_cell BUFx12f_ASAP7_75t_L ;# the leaf trees' smallest cell, abo
 set eco_clock_window 20              ;# ps, a padded region's mean comes this close to the plan at both corners
 set eco_clock_pad_limit 2
 set eco_clock_sample 400             ;# sinks timed for a region's mean
+set eco_clock_upper_from {BUFx24_ASAP7_75t_L} ;# upper tree cells of a late region that step down
+set eco_clock_upper_cell BUFx16f_ASAP7_75t_L
 
 # Sign-off's extraction read hold at FF a little shorter than the router's on
 # a functional end (-0.16 ps) and on an end behind a scan input (-0.8 ps), so
