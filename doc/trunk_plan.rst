@@ -199,39 +199,49 @@ Measured arrivals
 -----------------
 
 ``make check_clock`` on the layouts that ``make final`` and
-``make GRADE=1300 final`` build from the commit of release 1.3, routed and
+``make GRADE=1300 final`` build from the commit of release 1.4, routed and
 extracted, in the functional mode. Times are in ps, with the difference from
 the plan in parentheses.
 
-vet_engine:
+The ECO stage measures each region against this plan before its setup and
+hold steps. A region more than the plan tolerance early gets pad buffers
+(BUFx12f) between its gate and its leaf tree, at most two, until its mean is
+within 20 ps at both corners. A region more than the tolerance late has the
+upper buffers of its tree (between the gate and the leaf cells) stepped down
+from BUFx24 to BUFx16f, which lowers the load on the gate and on each upper
+level. Either change is undone where it would put the latest sink over the
+insertion limit or leave the region no nearer the plan.
+
+vet_engine (two pads behind the lookup gate, 27 upper buffers of the tracker
+tree stepped down):
 
 ========  ==============  ==============  ==============  ==============
 region    gate SS         mean SS         gate FF         mean FF
 ========  ==============  ==============  ==============  ==============
-lookup    174.4 (-12.4)   351.5 (-11.2)   125.4 (+2.9)    237.5 (+12.5)
-tracker   159.8 (-14.9)   335.2 (-19.9)   113.6 (+0.8)    220.0 (+3.5)
-buffer    174.3 (-13.8)   354.1 (+1.9)    125.4 (+1.8)    236.7 (+19.6)
-control   173.5 (-13.6)   335.5 (-17.2)   124.9 (+2.1)    222.2 (+3.4)
+lookup    166.1 (-20.7)   354.9 (-7.8)    118.9 (-3.6)    235.2 (+10.2)
+tracker   166.2 (-8.5)    367.1 (+12.0)   118.6 (+5.8)    238.3 (+21.8)
+buffer    170.7 (-17.4)   341.9 (-10.3)   122.9 (-0.7)    224.7 (+7.6)
+control   165.5 (-21.6)   342.3 (-10.4)   118.6 (-4.2)    224.7 (+5.9)
 ========  ==============  ==============  ==============  ==============
 
-Every figure is within the plan tolerance. The latest sink is at 363.9 ps at
-SS and 248.1 ps at FF, with 32.9 ps and 32.7 ps of skew.
+Every figure is within the plan tolerance. The latest sink is at 378.0 ps at
+SS and 249.9 ps at FF, with 42.6 ps and 33.8 ps of skew. Before the ECO the
+lookup mean lay 36.1 ps under the plan at SS and the tracker mean 25.6 ps over
+it at FF (the ECO stage's own sample).
 
-vet_engine_1300:
+vet_engine_1300 (no change by the ECO balance):
 
 ========  ==============  ==============  ==============  ==============
 region    gate SS         mean SS         gate FF         mean FF
 ========  ==============  ==============  ==============  ==============
-lookup    164.6 (-22.2)   324.0 (-38.7)   118.0 (-4.5)    216.4 (-8.6)
-tracker   165.8 (-8.9)    346.5 (-8.6)    118.7 (+5.9)    230.1 (+13.6)
-buffer    170.9 (-17.2)   346.2 (-6.0)    123.0 (-0.6)    227.3 (+10.2)
-control   161.3 (-25.8)   316.9 (-35.8)   115.2 (-7.6)    208.6 (-10.2)
+lookup    173.6 (-13.2)   355.1 (-7.6)    124.8 (+2.3)    236.1 (+11.1)
+tracker   158.4 (-16.3)   342.5 (-12.6)   112.4 (-0.4)    222.2 (+5.7)
+buffer    173.1 (-15.0)   346.6 (-5.6)    124.3 (+0.7)    227.1 (+10.0)
+control   172.1 (-15.0)   332.0 (-20.7)   123.9 (+1.1)    220.2 (+1.4)
 ========  ==============  ==============  ==============  ==============
 
-The grade misses the plan tolerance at SS in the lookup region's mean
-(38.7 ps under) and in the control region's gate and mean (25.8 ps and
-35.8 ps under). The latest sink is at 355.5 ps at SS and 236.4 ps at FF,
-with 43.0 ps and 33.2 ps of skew.
+Every figure is within the plan tolerance. The latest sink is at 369.9 ps at
+SS and 250.1 ps at FF, with 43.6 ps and 35.5 ps of skew.
 
 Limits
 ------
@@ -256,19 +266,21 @@ Known weaknesses
 ----------------
 
 - In shift mode the clk_scan port buffer adds about 22 ps ahead of the mux, so
-  the latest sink is about 22 ps later than in the functional mode (385.3 ps
-  at SS, 259.1 ps at FF, skew 32.9 and 43.6 ps, vet_engine's layout above).
+  the latest sink is about 22 ps later than in the functional mode (399.9 ps
+  at SS, 261.1 ps at FF, skew 42.6 and 47.1 ps, vet_engine's layout above).
   This is reported, not bounded. Sign-off asks for a buffer at every port
   that switches, and clk_scan is a plain input in the functional mode.
-- The balance works on estimated wire, which is 10 to 25 ps late and by a
-  different amount in each region and each netlist. The routed region means
-  at SS spread by 19 ps on vet_engine's layout above and by 30 ps on
-  vet_engine_1300's, where the lookup and control regions come out early.
-  The balance can only delay a region, and a pad in front of the lookup gate
-  moved that region's latest sinks over the insertion limit before its mean
-  reached the plan (``runs/clock_rebalance.rst``).
-- The stage model's leaf delays are early at FF. The buffer region's routed
-  mean at FF lies 19.6 ps above its planned 217.1 ps on vet_engine's layout.
+- The tree stage balances on estimated wire, which is 10 to 25 ps late and by
+  a different amount in each region and each netlist, so the ECO stage
+  corrects the routed means. Its pads and step-downs are judged on the
+  stage's own sample of sinks with the new nets unextracted, and vet_engine's
+  latest sink ends 2.0 ps under the insertion limit after them.
+- Placement has no region bounds, so a small netlist change can move whole
+  units. On release 1.4's vet_engine netlist the lock table sits in the
+  control band and the tracker spreads across the west of the lookup band,
+  which made the tracker's leaf tree wider than its box.
+- The stage model's leaf delays are early at FF. Every routed mean at FF lies
+  above the plan on vet_engine's layout, by 5.9 to 21.8 ps (tracker).
 - The ring tree's balance rests on the estimated delay from the clk_ring pin
   to its mux. The routed trees differ by about 15 ps at FF in shift mode.
 - The taps follow the placed cells. A new netlist moves them, and with them the
