@@ -45,7 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload_sweep",
-      "+test=latency,idle_ready",
+      "+test=latency,idle_ready,burst_ready",
       "+test=misses,lru_sweep",
       "+test=ordering,remap_sets",
       "+test=fills,counterexamples",
