@@ -432,12 +432,13 @@ def check_chains(report, design, settings, path):
     sync_pattern = settings['scan_sync_first_stage']
     components = design['components']
 
-    # Repair may put buffers and inverter pairs between chain elements
+    # Repair may put buffers and inverter pairs between chain elements, and
+    # takes the kit's clock inverters (CKINVDC) for data nets as well
     def spread(net):
         nets, queue = {net}, [net]
         while queue:
             for owner, pin in pins_on_net.get(queue.pop(), []):
-                if pin == 'A' and owner in components and re.match(r'(BUF|HB|INV)', components[owner][0]):
+                if pin == 'A' and owner in components and re.match(r'(BUF|HB|INV|CKINVDC)', components[owner][0]):
                     output = net_of.get((owner, 'Y'))
                     if output and output not in nets:
                         nets.add(output)
