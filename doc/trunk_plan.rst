@@ -209,8 +209,10 @@ hold steps. A region more than the plan tolerance early gets pad buffers
 within 20 ps at both corners. A region more than the tolerance late has the
 upper buffers of its tree (between the gate and the leaf cells) stepped down
 from BUFx24 to BUFx16f, which lowers the load on the gate and on each upper
-level. Either change is undone where it would put the latest sink over the
-insertion limit or leave the region no nearer the plan.
+level. A pad is taken out again where it would put the region's latest sink
+over the insertion limit or its mean at FF more than 20 ps late, and a
+step-down is undone where the region gets no earlier or ends more than 20 ps
+early.
 
 vet_engine (two pads behind the lookup gate, 27 upper buffers of the tracker
 tree stepped down):
