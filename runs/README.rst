@@ -582,3 +582,39 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 118,052 synthesized, 134,791 placed, SLVT 5.53%
      - release_1.3.rst
+   * - release 1.4 vet_engine layout from the repaired RTL (4bbe4a4), ECO stage without the clock balance, ``make final``
+     - final; make check_clock fails (lookup mean -36.1 ps at SS, tracker mean +25.6 ps at FF, ECO sample)
+     - +7.9
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 120,044 synthesized
+     - release_1.4.rst
+   * - release 1.4 vet_engine with the ECO clock balance (a8195ca), ``make final``
+     - final; make check_clock passes; sign-off ``--only slack,electrical`` passes (setup +22.7, hold +3.2)
+     - +7.1
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 138,315 placed, 69%
+     - release_1.4.rst
+   * - release 1.4 vet_engine_1300 layout from the repaired RTL, ``make GRADE=1300 final``
+     - final; make check_clock passes (no change by the balance)
+     - +11.4
+     - 0
+     - +1.1
+     - none
+     - 0
+     - 118,263 synthesized, 134,898 placed, SLVT 7.45%
+     - release_1.4.rst
+   * - CI, ``make check`` on a clean clone of 8473b35
+     - vet_engine_1300: 8 passed, check_floorplan failed (the chain walk stopped at a CKINVDC cell, mended in 8fab006); layout checks pass (setup +20.4, hold +1.0 shift, sign-off); vet_engine stopped after its early checks, all passed
+     - +20.4 (sign-off, vet_engine_1300)
+     - 0
+     - +1.0 (sign-off, vet_engine_1300)
+     - none
+     - 0 (sign-off)
+     - 134,882 placed, 68.3% (vet_engine_1300, sign-off)
+     - release_1.4.rst

@@ -2,17 +2,17 @@
 
 vet_engine is the virtualized-ECC translation engine of one HBM channel in a GPU memory controller. For every read or write of a 64-byte data line it finds the check line that holds the line's 64-bit check word, orders the access against others to the same check line, and moves whole check lines over four credit-based channel ports, one per channel group of the stack. A remap cache in eight SRAM macros maps data pages to check pages, a 64-slot tracker with a 64-line check-line buffer merges check words, and a migration sequencer moves check pages between channel groups under a page lock. Configuration and migration commands arrive on a daisy-chained register ring on their own clock.
 
-The block is one flat level in ASAP7 with clk_core at 851 ps: 117,987 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 135,402 cells at 68% utilization, with decap and filler cells in the rest of the rows. The same RTL is a second sign-off level, vet_engine_1300, with clk_core at 769 ps for parts that run the controller's clock spine at 1.3 GHz (`make GRADE=1300`, picture in `runs/layout_1300.png`). It keeps the outline, pins, macros, scan chains, clock tree and every cycle count of the interface, and is closed by synthesis at the shorter period, SLVT cells swapped in by setup repair, a repair margin and the setup and hold steps of the ECO stage (`runs/grade_1300_closure.rst`).
+The block is one flat level in ASAP7 with clk_core at 851 ps: 120,044 synthesized cells at 64 tracker slots and 16 SRAM macros, on a 223.56 x 186.84 um die fixed at RTL freeze (`runs/rtl_freeze.rst`). The routed layout holds 138,315 cells at 69% utilization, with decap and filler cells in the rest of the rows. The same RTL is a second sign-off level, vet_engine_1300, with clk_core at 769 ps for parts that run the controller's clock spine at 1.3 GHz (`make GRADE=1300`, picture in `runs/layout_1300.png`). It keeps the outline, pins, macros, scan chains, clock tree and every cycle count of the interface, and is closed by synthesis at the shorter period, SLVT cells swapped in by setup repair, a repair margin and the setup and hold steps of the ECO stage (`runs/grade_1300_closure.rst`).
 
 ![Routed layout of vet_engine: placed cells by region (lookup green, tracker yellow, buffer cyan, control magenta), SRAM macros and clock nets in red](runs/layout.png)
 
-Release 1.3 (`runs/release_1.3.rst`) repairs three faults of the RTL, which both grades share: requests taken before their page's migration began took the new mapping, req_ready ignored IDLE_CYCLES, and a core reset changed the ring answer words while the ring side could sample them. Each has a bench run that failed on the earlier RTL. Both grades were laid out again from the repaired RTL, with the trunk plan's arrivals taken from its stage model and an ECO stage that mends the input port paths and scan enable slews that sign-off reads differently from the router.
+Release 1.4 (`runs/release_1.4.rst`) repairs a fault of the RTL that both grades share: a burst whose first request was taken in the lookup region's last on cycle lost one edge, because req_ready fell behind that request. A request taken at the coming edge now counts as work in the datapath regions' enable term, and a bench run that failed on the earlier RTL covers it. Both grades were laid out again from the repaired RTL, and the ECO stage now measures each region's clock against the trunk plan and pads an early region or steps down a late region's upper tree buffers.
 
-**vet_engine is signed off in both modes at both corners.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 542ba8a (2026-12-26, 14:37 to 16:29 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable, and every own check passed, `make check_clock` against the trunk plan among them (`runs/release_1.3.rst`). The later commits change the ECO stage only in steps that vet_engine does not use, and its final DEF built from them is the same file.
+**vet_engine's whole sign-off on this layout had not ended when this release was recorded.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8fab006 had passed every check up to and including the mutants (setup +22.7 ps, hold +3.2 ps), and its constraint checks and the own checks were still running (`runs/release_1.4.rst`).
 
-**vet_engine_1300 passes sign-off, but its layout misses the trunk plan.** `make signoff GRADE=1300 SIGNOFF_ARGS=--record` on a clean clone of commit 7e89828 (2026-12-26, 16:04 to 18:00 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable. Of the own checks after it, `make check_clock` fails against the trunk plan and stands in `signoff/pending`; the others passed (`runs/release_1.3.rst`).
+**vet_engine_1300 has no whole sign-off run on this layout.** Its layout passes sign-off's layout checks (`signoff run --only placement,macros,grid,routing,slack,electrical`: setup +20.4 ps, hold +2.0 ps func and +1.0 ps shift), its early checks and bench, and every own check that CI runs (`make check` on commit 8473b35 with the floorplan check of 8fab006, `runs/release_1.4.rst`). Its whole run did not fit this release, because two whole runs take more memory than the machine has (a run beside CI was stopped by the kernel for memory), so its figures of power, drop, coverage and mutants below are those of release 1.3's layout.
 
-**The work is not complete.** The statement of work asks the routed design to meet the trunk plan's figures, and vet_engine_1300's layout misses the 25 ps tolerance at SS in the lookup region's mean clock arrival (38.7 ps under the plan) and in the control region's gate and mean (25.8 ps and 35.8 ps under), listed in `signoff/pending`. vet_engine's layout meets the plan. The release runs of 1.0, 1.1 and 1.2 failed sign-off's mutant bar, and no release run of 1.3 has been made (`release-mutants` in `signoff/pending`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**The work is not complete.** vet_engine_1300's whole sign-off on the layout of release 1.4 is still to be made. The release runs of 1.0, 1.1 and 1.2 failed sign-off's mutant bar, and no release run of 1.3 or 1.4 has been made (`release-mutants` in `signoff/pending`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). Both layouts meet the trunk plan. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -43,12 +43,13 @@ Figures of vet_engine come from its whole `make signoff` run on a clean clone of
 | clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, 2,127 crossings each taken by an entry | passes, 2,127 crossings | sign-off |
 ## Open items
 
-- Clock trunk plan of vet_engine_1300: the 25 ps target against the trunk plan is missed at SS (lookup mean 38.7 ps under, control gate 25.8 ps and mean 35.8 ps under, `vet_engine_1300/check_clock` in `signoff/pending`). The balance can only delay a region and works on estimated wire, and a pad in front of the lookup and control gates moved vet_engine's lookup sinks over the 380 ps insertion limit and took setup time from the paths out of the lookup region (`runs/clock_rebalance.rst`). Meeting the plan needs the lookup region's leaf tree, which spreads over about 38 ps, built tighter.
 - Function: the release bar of the mutant check (the main bench alone catches 24 of 30 at 851 ps and 23 of 30 at 769 ps in the whole runs of 1.3, bar 26, and the release runs of 1.2 failed on it; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt`, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4). The migration run places no lock-table insert in each cycle around the free of the only entry, so survivor 11 of the 769 ps draw passes at that period (`make lock-insert-probe`).
 - Bench checks that a correct design can fail: the answer limit of `write_credits` while a port waits for write-beat credits leaves out the fill arbitration that the channel's jitter brings, so a gate-level run from a random start can exceed it by a cycle, as one did on vet_engine_1300's earlier netlist (`tb/NOTES.rst`). No check of the bench is weakened.
 - Tests of the RTL repairs that do not reach everything: no run has requests waiting behind missing response credits while their page becomes copying; the scoreboard does not predict an unmapped page's requests taken after its entry became copying; the answer word checker runs only in `make sim-gates`, so sign-off's benches run answer_reset with its port checks alone (`runs/release_1.3.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. The pick ends a register path of the tracker (slot_waiting to handover_to, the worst clk_core register path of vet_engine at the router's extraction, +19.4 ps), and a round-robin turn adds a mask and a second priority stage ahead of that register, so the path would have to be reshaped first (reasoned from the path, not tried).
-- Port budgets: sign-off and the router take the input and output budgets from different reference registers, so the ECO stage keeps fixed margins on the input paths (`runs/release_1.3.rst`). A new layout can need other margins.
+- Port budgets: sign-off and the router take the input and output budgets from different reference registers, and sign-off counts the ports' BUFx4 driver where the router counts none (10.5 ps on scan_in[15]), so the ECO stage keeps fixed margins on the input paths (`runs/release_1.3.rst`, `runs/release_1.4.rst`). A new layout can need other margins.
+- Clock trunk: placement has no region bounds, so a small netlist change can move whole units, and the tree stage balances on estimated wire. The ECO stage corrects the routed region means against the trunk plan on its own sample of sinks, and vet_engine's latest sink ends 2.0 ps under the 380 ps insertion limit after it (`doc/trunk_plan.rst`).
+- The test of release 1.4 (`burst_ready`) times only the reads behind a burst's first, offers bursts of reads to one line of a remembered unmapped page only, and reaches just one burst inside the on time with IDLE_CYCLES at 0 (`runs/release_1.4.rst`).
 - Thin margins: vet_engine's hold at FF (+2.3 ps func, +1.3 ps shift, on scan and ring crossing paths), vet_engine_1300's setup at SS (+4.1 ps) and its router hold at FF on trimmed inputs (-4.5 ps at the router, at least +6.2 ps at sign-off).
 
 ## Use
