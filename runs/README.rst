@@ -618,3 +618,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 134,882 placed, 68.3% (vet_engine_1300, sign-off)
      - release_1.4.rst
+   * - vet_engine whole sign-off: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 8fab006, 2026-12-27 05:09 to 07:26
+     - SIGNOFF PASS, 27 passed; own checks 11 of 11 (trunk plan met)
+     - +22.7 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - none
+     - 0 (sign-off)
+     - 120,028 synthesized, 138,299 placed, 68.9%
+     - release_1.4.rst

@@ -205,8 +205,74 @@ vet_engine
 ----------
 
 ``make signoff SIGNOFF_ARGS=--record PNR_THREADS=8`` on a clean clone of
-8fab006 (empty build folder and HOME), started at 05:09 UTC, had passed
-size, placement, structure, design, grid, equivalence, LVS, bench,
-electrical, parasitics, corners, slack, coverage, RTL, macros, power,
-gate-level runs, IR, DRC, routing and mutants when this record was written,
-with the constraint checks and the own checks still running.
+8fab006 (empty build folder and HOME), 05:09 to 07:26 UTC, rebuilt the layout
+(its final DEF is the same file as the one above) and ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1643 s
+   setup/func/SS pass 0.02271 ns (at least 0), u_tracker.slot_waiting[62]$_SDFF_PP0_/QN to u_tracker.handover_to[1]$_DFFE_PP_/D
+   hold/func/FF pass 0.003179 ns (at least 0), u_control.u_migrate.sq_lk_op_addr[25]$_DFFE_PP_/QN to u_lookup.op_addr[25]$_DFFE_PP_/D
+   drop/VDD pass 1.5673 % (at most 3), 11 mV at u_line_buffer.g_lane[2].u_lane.u_macro (168.66, 68.64)
+   drop/VSS pass 2.1236 % (at most 3), 14.9 mV at u_line_buffer.g_lane[6].u_lane.u_macro (187.02, 68.64)
+   all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   PASS  sdc          22 of 22 items passed, 7746 s
+   SIGNOFF PASS vet_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   11 passed, 0 failed
+
+All 11 own checks passed, ``make check_clock`` against the trunk plan among
+them. Of the 27 mutants caught, the main bench alone catches 25 (the bar of a
+release run is 26), and the other two fall to the extra bench. The survivors
+are 1, 13 and 28, the ones that ``signoff/pending`` and ``runs/mutants.rst``
+already discuss (1 and 28 proved equivalent by ``make mutant-proofs``, 13
+cleared by every legal reset). The constraint checks took 7,740 s, because the first hour of
+the run shared the machine with CI. A first try of this run beside CI was
+stopped by the kernel for memory (its sign-off process held 18 GB) and
+was started again once the machine was free.
+
+.. list-table:: vet_engine, release 1.3 against release 1.4 (whole runs)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (542ba8a)
+     - release 1.4 (8fab006)
+   * - setup at SS, func (sign-off)
+     - +34.3 ps
+     - +22.7 ps
+   * - hold at FF, func / shift (sign-off)
+     - +2.3 / +1.3 ps
+     - +3.2 / +3.2 ps
+   * - insertion SS / skew SS (make check_clock)
+     - 363.9 / 32.9 ps
+     - 378.0 / 42.6 ps
+   * - worst region against the trunk plan
+     - 19.9 ps
+     - 21.8 ps
+   * - power at TT (estimate)
+     - 154.4 mW
+     - 154.9 mW
+   * - drop VDD / VSS (estimate)
+     - 1.58 / 2.12%
+     - 1.57 / 2.12%
+   * - synthesized cells (sign-off)
+     - 117,971
+     - 120,028
+   * - placed cells, utilization (sign-off)
+     - 135,484, 68.4%
+     - 138,299, 68.9%
+   * - coverage, lines / branches
+     - 98.6 / 98.0%
+     - 98.6 / 98.0%
+   * - mutants, all / main bench alone
+     - 27 / 24 of 30
+     - 27 / 25 of 30
+
+vet_engine_1300
+---------------
+
+Its whole sign-off on the new layout was not made in this release, because
+two whole runs need more memory than the machine has and the second did not
+fit the time. Its layout, early and bench checks pass in CI (above), with
+every own check that CI runs, and ``make GRADE=1300 scan-shift`` passes. Its
+power, drop, coverage and mutant figures are still those of release 1.3's
+layout.
