@@ -627,3 +627,12 @@ command's record check compares later runs with it.
      - 0 (sign-off)
      - 120,028 synthesized, 138,299 placed, 68.9%
      - release_1.4.rst
+   * - CI, ``make check`` on a clean clone of e5cf1ab (4162 s)
+     - both grades pass every step (vet_engine 16, vet_engine_1300 9)
+     - +20.4 (sign-off, vet_engine_1300)
+     - 0
+     - +1.0 (sign-off, vet_engine_1300)
+     - none
+     - 0 (sign-off)
+     - as above
+     - release_1.4.rst

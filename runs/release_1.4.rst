@@ -189,7 +189,12 @@ branches) and mutants (27 of 30, 18 of 20 in control), the gate-level bench
 runs, both equivalence proofs and the early checks, and was then stopped to
 free the machine for the whole sign-off run below.
 
-vet_engine_1300's layout checks in that run (``signoff run --only
+CI was run again on a clean clone of e5cf1ab, which holds the mended
+check and every change to the flow and the trunk plan of this release, with an
+empty build folder and HOME (``.ci/run``, 4162 s). Both grades passed every
+step: vet_engine 16 of 16, vet_engine_1300 9 of 9.
+
+vet_engine_1300's layout checks in the first run (``signoff run --only
 placement,macros,grid,routing,slack,electrical``):
 
 .. code-block:: text

@@ -10,7 +10,7 @@ Release 1.4 (`runs/release_1.4.rst`) repairs a fault of the RTL that both grades
 
 **vet_engine is signed off in both modes at both corners, and its layout meets the trunk plan.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8fab006 (2026-12-27, 05:09 to 07:26 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable, and all 11 own checks passed, `make check_clock` against the trunk plan among them (`runs/release_1.4.rst`). The later commits change only documents and records.
 
-**vet_engine_1300 has no whole sign-off run on this layout.** Its layout passes sign-off's layout checks (`signoff run --only placement,macros,grid,routing,slack,electrical`: setup +20.4 ps, hold +2.0 ps func and +1.0 ps shift), its early checks and bench, and every own check that CI runs (`make check` on commit 8473b35 with the floorplan check of 8fab006, `runs/release_1.4.rst`). Its whole run did not fit this release, because two whole runs take more memory than the machine has (a run beside CI was stopped by the kernel for memory), so its figures of power, drop, coverage and mutants below are those of release 1.3's layout.
+**vet_engine_1300 has no whole sign-off run on this layout.** Its layout passes sign-off's layout checks (`signoff run --only placement,macros,grid,routing,slack,electrical`: setup +20.4 ps, hold +2.0 ps func and +1.0 ps shift), its early checks and bench, and every own check that CI runs (`make check` on a clean clone of commit e5cf1ab passed both grades, `runs/release_1.4.rst`). Its whole run did not fit this release: a whole run needs the machine to itself (vet_engine's first try beside CI was stopped by the kernel for memory), and a second one would have ended after the release. Its figures of power, drop, coverage and mutants below are therefore those of release 1.3's layout.
 
 **The work is not complete.** vet_engine_1300's whole sign-off on the layout of release 1.4 is still to be made. The release runs of 1.0, 1.1 and 1.2 failed sign-off's mutant bar, and no release run of 1.3 or 1.4 has been made (`release-mutants` in `signoff/pending`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). Both layouts meet the trunk plan. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
