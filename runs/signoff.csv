@@ -18,16 +18,16 @@ vet_engine,wire_length_um,1.13113e+06
 vet_engine_1300,bench_accepted_per_kcycle,996
 vet_engine_1300,bench_hit_to_channel_cycles,8
 vet_engine_1300,bench_repeat_accepted_per_kcycle,998
-vet_engine_1300,cell_area_um2,20201.4
+vet_engine_1300,cell_area_um2,20216.2
 vet_engine_1300,core_area_um2,40888.2
 vet_engine_1300,die_area_um2,41770
 vet_engine_1300,excepted_endpoints,472
 vet_engine_1300,exceptions,10
-vet_engine_1300,hold_slack_ns,0.006187
+vet_engine_1300,hold_slack_ns,0.001006
 vet_engine_1300,max_delays_ns,0.769
 vet_engine_1300,period_ns,0.769
-vet_engine_1300,power_mw,167.461
-vet_engine_1300,setup_slack_ns,0.004119
-vet_engine_1300,synth_cells,118052
+vet_engine_1300,power_mw,167.749
+vet_engine_1300,setup_slack_ns,0.020429
+vet_engine_1300,synth_cells,118247
 vet_engine_1300,timed_endpoints,115506
-vet_engine_1300,wire_length_um,1.11649e+06
+vet_engine_1300,wire_length_um,1.17208e+06
