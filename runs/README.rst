@@ -8,9 +8,10 @@ row says sign-off. Paths through the SRAM macros rest on their typical-only
 models, so every slack is an estimate. The records give the reports and the
 reasons.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run. It is
-written by ``signoff run signoff/vet_engine.toml --record``, and the sign-off
-command's record check compares later runs with it.
+``signoff.csv`` holds the main figures of each grade's last whole sign-off
+run. It is written by ``signoff run signoff/vet_engine.toml --record`` and its
+``vet_engine_1300`` counterpart, and the sign-off command's record check
+compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -635,4 +636,13 @@ command's record check compares later runs with it.
      - none
      - 0 (sign-off)
      - as above
+     - release_1.4.rst
+   * - vet_engine_1300 whole sign-off: ``make signoff GRADE=1300 SIGNOFF_ARGS=--record`` on a clean clone of c4c45f4, 2026-12-27 09:35 to 11:54
+     - SIGNOFF PASS, 27 passed; own checks 11 of 11 (trunk plan met)
+     - +20.4 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - none
+     - 0 (sign-off)
+     - 118,247 synthesized, 134,882 placed, 68.3%, SLVT 7.45%
      - release_1.4.rst

@@ -6,7 +6,8 @@ Release 1.4 repairs one RTL fault that both grades share, req_ready dropping
 for one edge inside a burst, and lays out both grades again.
 The new vet_engine netlist placed its units differently, and the ECO stage
 gained a clock balance against the trunk plan so that the routed layout meets
-it.
+it. Both grades pass a whole sign-off run on their new layouts, and both meet
+the trunk plan.
 
 RTL repair
 ----------
@@ -230,8 +231,8 @@ them. Of the 27 mutants caught, the main bench alone catches 25 (the bar of a
 release run is 26), and the other two fall to the extra bench. The survivors
 are 1, 13 and 28, the ones that ``signoff/pending`` and ``runs/mutants.rst``
 already discuss (1 and 28 proved equivalent by ``make mutant-proofs``, 13
-cleared by every legal reset). The constraint checks took 7,740 s, because the first hour of
-the run shared the machine with CI. A first try of this run beside CI was
+cleared by every legal reset). The constraint checks took 7,740 s, the
+longest step of the run. A first try of this run beside CI was
 stopped by the kernel for memory (its sign-off process held 18 GB) and
 was started again once the machine was free.
 
@@ -275,9 +276,71 @@ was started again once the machine was free.
 vet_engine_1300
 ---------------
 
-Its whole sign-off on the new layout was not made in this release, because
-two whole runs need more memory than the machine has and the second did not
-fit the time. Its layout, early and bench checks pass in CI (above), with
-every own check that CI runs, and ``make GRADE=1300 scan-shift`` passes. Its
-power, drop, coverage and mutant figures are still those of release 1.3's
-layout.
+``make signoff GRADE=1300 SIGNOFF_ARGS=--record PNR_THREADS=8`` on a clean
+clone of c4c45f4 (empty build folder and HOME, nothing else running on the
+machine), 09:35 to 11:54 UTC, rebuilt the grade's layout (its final DEF is
+the same file as the one above and the one CI builds) and ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1563 s
+   setup/func/SS pass 0.020429 ns (at least 0), ch0_rd_data[239] to u_router.g_port[0].u_port.rd_data_q[239]$_DFF_P_/D
+   hold/func/FF pass 0.002031 ns (at least 0), ch0_rd_data[214] to u_router.g_port[0].u_port.rd_data_q[214]$_DFF_P_/D
+   hold/shift/FF pass 0.001006 ns (at least 0), ch0_rd_data[214] to u_router.g_port[0].u_port.rd_data_q[214]$_DFF_P_/D
+   drop/VDD pass 1.9551 % (at most 3), 13.7 mV at clock_macro_13 (175.446, 48.33)
+   drop/VSS pass 2.3041 % (at most 3), 16.1 mV at u_line_buffer.g_lane[6].u_lane.u_macro (187.02, 68.64)
+   all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   PASS  sdc          22 of 22 items passed, 7887 s
+   SIGNOFF PASS vet_engine_1300: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   11 passed, 0 failed
+
+All 11 own checks passed, ``make check_clock`` against the trunk plan among
+them, so this grade now meets the plan that release 1.3's layout missed. The
+slack and drop figures are those that CI's layout checks read on the same
+layout. Of the 26 mutants caught, the main bench alone catches 24 (bar 26 at a
+release), and the extra bench takes 0 and 21. The survivors are 1, 11, 13
+and 28, as in release 1.3's run of this grade, and 98 and 101 of control.
+The constraint checks took 7,887 s with the machine to themselves, so their
+length does not come from sharing it.
+
+The VDD drop rose from 1.70% to 1.96%. Its worst point is clock_macro_13,
+the BUFx12f that drives the clock pins of buffer lane 3's macro. Release 1.3's
+record keeps only the figure, not the place, so the cause of the rise was not
+traced. Both rails stay under the 3% limit.
+
+.. list-table:: vet_engine_1300, release 1.3 against release 1.4 (whole runs)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (7e89828)
+     - release 1.4 (c4c45f4)
+   * - setup at SS, func (sign-off)
+     - +4.1 ps
+     - +20.4 ps
+   * - hold at FF, func / shift (sign-off)
+     - +7.9 / +6.2 ps
+     - +2.0 / +1.0 ps
+   * - insertion SS / skew SS (make check_clock)
+     - 355.5 / 43.0 ps
+     - 369.9 / 43.6 ps
+   * - worst region against the trunk plan
+     - lookup mean -38.7 ps (missed)
+     - control mean -20.7 ps (met)
+   * - power at TT (estimate)
+     - 167.5 mW
+     - 167.7 mW
+   * - drop VDD / VSS (estimate)
+     - 1.70 / 2.30%
+     - 1.96 / 2.30%
+   * - synthesized cells (sign-off)
+     - 118,052
+     - 118,247
+   * - placed cells, SLVT share
+     - 134,791, 5.53%
+     - 134,882, 7.45%
+   * - coverage, lines / branches
+     - 98.6 / 97.8%
+     - 98.6 / 97.8%
+   * - mutants, all / main bench alone
+     - 26 / 23 of 30
+     - 26 / 24 of 30

@@ -8,20 +8,20 @@ The block is one flat level in ASAP7 with clk_core at 851 ps: 120,028 synthesize
 
 Release 1.4 (`runs/release_1.4.rst`) repairs a fault of the RTL that both grades share: a burst whose first request was taken in the lookup region's last on cycle lost one edge, because req_ready fell behind that request. A request taken at the coming edge now counts as work in the datapath regions' enable term, and a bench run that failed on the earlier RTL covers it. Both grades were laid out again from the repaired RTL, and the ECO stage now measures each region's clock against the trunk plan and pads an early region or steps down a late region's upper tree buffers.
 
-**vet_engine is signed off in both modes at both corners, and its layout meets the trunk plan.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8fab006 (2026-12-27, 05:09 to 07:26 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable, and all 11 own checks passed, `make check_clock` against the trunk plan among them (`runs/release_1.4.rst`). The later commits change only documents and records.
+**vet_engine is signed off in both modes at both corners, and its layout meets the trunk plan.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 8fab006 (2026-12-27, 05:09 to 07:26 UTC, empty build folder and HOME) ended SIGNOFF PASS with 27 checks passed and the others not applicable, and all 11 own checks passed, `make check_clock` against the trunk plan among them (`runs/release_1.4.rst`).
 
-**vet_engine_1300 has no whole sign-off run on this layout.** Its layout passes sign-off's layout checks (`signoff run --only placement,macros,grid,routing,slack,electrical`: setup +20.4 ps, hold +2.0 ps func and +1.0 ps shift), its early checks and bench, and every own check that CI runs (`make check` on a clean clone of commit e5cf1ab passed both grades, `runs/release_1.4.rst`). Its whole run did not fit this release: a whole run needs the machine to itself (vet_engine's first try beside CI was stopped by the kernel for memory), and a second one would have ended after the release. Its figures of power, drop, coverage and mutants below are therefore those of release 1.3's layout.
+**vet_engine_1300 is signed off in both modes at both corners, and its layout meets the trunk plan.** `make signoff GRADE=1300 SIGNOFF_ARGS=--record` on a clean clone of commit c4c45f4 (2026-12-27, 09:35 to 11:54 UTC, empty build folder and HOME, nothing else running) ended SIGNOFF PASS with 27 checks passed and the others not applicable, and all 11 own checks passed (`runs/release_1.4.rst`). Each run rebuilt its layout from the committed files, and the commits after 8fab006 change only documents and records.
 
-**The work is not complete.** vet_engine_1300's whole sign-off on the layout of release 1.4 is still to be made. The release runs of 1.0, 1.1 and 1.2 failed sign-off's mutant bar, and no release run of 1.3 or 1.4 has been made (`release-mutants` in `signoff/pending`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). Both layouts meet the trunk plan. The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
+**The release bar is not met.** Both grades meet the completion condition of the statement of work in an ordinary whole run: sign-off passes in both modes at both corners, and both routed designs meet the trunk plan. A release run (`--release`) counts the main bench alone against the mutant bar, which it misses at both grades (25 of 30 at 851 ps and 24 of 30 at 769 ps in release 1.4's runs, bar 26). The release runs of 1.0, 1.1 and 1.2 failed on it, and no release run of 1.3 or 1.4 has been made (`release-mutants` in `signoff/pending`). A core reset during or shortly after a migration can leave a page's check words undefined, which the interface document states, a bench run tests and `doc/design_review.rst` lists as open (S7), and a port waiting for write credits can stop the fetches of every port once its own fetches fill its queue (S8, stated and tested, open). The runs and their records are in `runs/`; the tools and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures of vet_engine come from its whole `make signoff` run on a clean clone of commit 8fab006 and the own checks of that run (`runs/release_1.4.rst`). Those of vet_engine_1300 come from sign-off's layout checks in CI on commit 8473b35 (setup and hold), from `make GRADE=1300 final`, `check_clock`, `check-gating` and `check-vt` on the same layout, and from its bench in CI; its rows of power, drop, coverage and mutants still give the figures of release 1.3's layout, because its whole run on the new layout has not been made. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
+Figures of each grade come from its whole `make signoff` run on a clean clone (vet_engine on commit 8fab006, vet_engine_1300 on commit c4c45f4) and the own checks of that run (`runs/release_1.4.rst`). The router's figures come from `make final` on the same layouts. Timing of paths through the SRAM macros, macro power and the static drop rest on the macros' typical-only models, so those figures are estimates.
 
 | target | limit | vet_engine (851 ps) | vet_engine_1300 (769 ps) | source |
 |---|---|---|---|---|
-| setup at SS, func and shift (sign-off, extracted) | slack at least 0 at the grade's period | +22.7 ps func (slot_waiting into handover_to in the tracker), +5.52 ns shift | +20.4 ps func (ch0_rd_data[239] into its port register), +5.58 ns shift (layout checks only) | sign-off |
-| hold at FF, func and shift (sign-off) | at least 0 | +3.2 ps func, +3.2 ps shift (sq_lk_op_addr into the lookup's op_addr) | +2.0 ps func, +1.0 ps shift (ch0_rd_data[214], an input trimmed for setup; layout checks only) | sign-off |
+| setup at SS, func and shift (sign-off, extracted) | slack at least 0 at the grade's period | +22.7 ps func (slot_waiting into handover_to in the tracker), +5.52 ns shift | +20.4 ps func (ch0_rd_data[239] into its port register), +5.58 ns shift | sign-off |
+| hold at FF, func and shift (sign-off) | at least 0 | +3.2 ps func, +3.2 ps shift (sq_lk_op_addr into the lookup's op_addr) | +2.0 ps func, +1.0 ps shift (ch0_rd_data[214], an input trimmed for setup) | sign-off |
 | setup and hold, router's own extraction | at least 0 | +7.1 ps SS, +6.0 ps FF func, +6.0 ps FF shift | +11.4 ps SS, +1.1 ps FF func, 0.0 ps FF shift | `make final` |
 | clk_core insertion delay, flops and macros | at most 380 ps | 378.0 ps SS and 249.9 ps FF in func; clk_scan in shift 399.9 ps SS, 261.1 ps FF (reported, not bounded) | 369.9 ps SS and 250.1 ps FF in func; clk_scan in shift 391.3 ps SS, 261.1 ps FF | `make check_clock` |
 | clk_core skew | at most 60 ps | 42.6 ps SS, 33.8 ps FF; clk_scan in shift 42.6 ps SS, 47.1 ps FF | 43.6 ps SS, 35.5 ps FF; clk_scan in shift 43.5 ps SS, 45.7 ps FF | `make check_clock` |
@@ -31,20 +31,20 @@ Figures of vet_engine come from its whole `make signoff` run on a clean clone of
 | sustained rate, workload at 100-cycle round trip | at least 990 per kcycle | 996 | 996 | bench (sign-off) |
 | sustained rate, repeat workload (every line accessed twice) | at least 990 per kcycle | 998 | 998 | bench (sign-off) |
 | remap hit to channel port | at most 9 cycles | 8 | 8 | bench (sign-off) |
-| power at TT on the workload | reported | 154.9 mW (2.2 mW leakage, estimate) | 167.5 mW (2.3 mW leakage, estimate, release 1.3's layout) | sign-off |
-| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.57% VDD, 2.12% VSS (estimate, typical-only macro models) | 1.70% VDD, 2.30% VSS (estimate, release 1.3's layout) | sign-off |
+| power at TT on the workload | reported | 154.9 mW (2.2 mW leakage, estimate) | 167.7 mW (2.3 mW leakage, estimate) | sign-off |
+| static IR drop per rail, fed at 30 um bumps | at most 3% | 1.57% VDD, 2.12% VSS (estimate, typical-only macro models) | 1.96% VDD, 2.30% VSS (estimate) | sign-off |
 | starting utilization, outline 1.2:1 | 63% | 64.5% on the outline frozen at 62.9% (RTL freeze), core 221.40 x 184.68 um | 64.3%, same core | floorplan stage |
 | die area, outline frozen at RTL freeze | at most 41,770 um2 | 41,769.9 um2 (223.560 x 186.840 um) | 41,769.9 um2 | sign-off goals |
-| synthesized cells at 64 slots | about 80,000 planned | 120,028 by sign-off's count, 120,044 by synthesis's (planned size corrected in `doc/spec.rst`) | 118,263 by synthesis's count | sign-off, synthesis |
+| synthesized cells at 64 slots | about 80,000 planned | 120,028 by sign-off's count, 120,044 by synthesis's (planned size corrected in `doc/spec.rst`) | 118,247 by sign-off's count, 118,263 by synthesis's | sign-off, synthesis |
 | router DRC, overflow | none | 0 markers, no overflow | 0 markers, no overflow | `make final`, sign-off routing |
-| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | both proofs pass (CI), 16 chains pass (`make GRADE=1300 scan-shift`); reset check shares the RTL | own checks |
-| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | 98.6% of lines, 97.8% of branches (release 1.3) | sign-off |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 25 of 30 (short of the bar) | 26 of 30 and 18 of 20 with the extra bench; the main bench alone 23 of 30 (release 1.3) | sign-off |
-| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, 2,127 crossings each taken by an entry | not run on this layout; passed on release 1.3's with 2,127 crossings | sign-off |
+| equivalence, scan chains, reset to known | proved, flushed, no X | both proofs pass, 16 chains pass, no control output unknown | both proofs pass, 16 chains pass, no control output unknown | own checks |
+| coverage (sign-off) | 90% of lines and branches | 98.6% of lines, 98.0% of branches | 98.6% of lines, 97.8% of branches | sign-off |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 with the extra bench; the main bench alone, which is what a release counts, 25 of 30 (short of the bar) | 26 of 30 and 18 of 20 with the extra bench; the main bench alone 24 of 30 (short of the bar) | sign-off |
+| clock-domain crossings (sign-off) | every crossing listed with its scheme | passes, 2,127 crossings each taken by an entry | passes, 2,127 crossings each taken by an entry | sign-off |
 
 ## Open items
 
-- Function: the release bar of the mutant check (the main bench alone catches 25 of 30 at 851 ps in release 1.4's whole run and caught 23 of 30 at 769 ps in release 1.3's, bar 26, and the release runs of 1.2 failed on it; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt`, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4). The migration run places no lock-table insert in each cycle around the free of the only entry, so survivor 11 of the 769 ps draw passes at that period (`make lock-insert-probe`).
+- Function: the release bar of the mutant check (the main bench alone catches 25 of 30 at 851 ps and 24 of 30 at 769 ps in release 1.4's whole runs, bar 26, and the release runs of 1.2 failed on it; `release-mutants` in `signoff/pending`). S7 (a core reset during or after a migration leaves the page undefined) and S8 (a held port can stop every port's fetches) are stated and tested, and stay open. The 85.1 ns channel is 111 cycles at 769 ps, which no run of the design file uses: the workload at that round trip, run by `make GRADE=1300 sim-workload-rt`, accepts 996 per kcycle, while the repeat workload has a fixed 100 cycles and is not run there (design review, row G4). The migration run places no lock-table insert in each cycle around the free of the only entry, so survivor 11 of the 769 ps draw passes at that period (`make lock-insert-probe`).
 - Bench checks that a correct design can fail: the answer limit of `write_credits` while a port waits for write-beat credits leaves out the fill arbitration that the channel's jitter brings, so a gate-level run from a random start can exceed it by a cycle, as one did on vet_engine_1300's earlier netlist (`tb/NOTES.rst`). No check of the bench is weakened.
 - Tests of the RTL repairs that do not reach everything: no run has requests waiting behind missing response credits while their page becomes copying; the scoreboard does not predict an unmapped page's requests taken after its entry became copying; the answer word checker runs only in `make sim-gates`, so sign-off's benches run answer_reset with its port checks alone (`runs/release_1.3.rst`).
 - Function, found by reading: the specification says that slots ready for a hand-over take turns in round-robin order, while the tracker takes the lowest-numbered ready slot. No run has shown a slot kept waiting, and the bench does not check the order. The pick ends a register path of the tracker (slot_waiting to handover_to, the worst clk_core register path of vet_engine at the router's extraction, +19.4 ps), and a round-robin turn adds a mask and a second priority stage ahead of that register, so the path would have to be reshaped first (reasoned from the path, not tried).
@@ -55,7 +55,7 @@ Figures of vet_engine come from its whole `make signoff` run on a clean clone of
 
 ## Use
 
-The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs both grades side by side. For vet_engine it runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks. For vet_engine_1300 it runs the lock, design and bench checks at 769 ps, the flow to GDS, the equivalence proofs, the early and layout sign-off checks, the floorplan check and the own checks of the clock tree, gating and threshold mix. It fails on any miss that `signoff/pending` does not list. The whole sign-off run (`make signoff`, with `signoff run signoff/vet_engine.toml -j 6`) took 137 minutes in release 1.4, part of it beside CI, and needs the machine to itself, so it stays outside CI.
+The test command is `make check`, which `.ci/run` calls after installing what it needs. It runs both grades side by side. For vet_engine it runs the bench, coverage and mutants through the sign-off command, the four-state reset check, synthesis and the whole layout flow to GDS, the equivalence proofs, the scan shift simulation, the early and layout sign-off checks on the placed and routed design, and the project's own checks. For vet_engine_1300 it runs the lock, design and bench checks at 769 ps, the flow to GDS, the equivalence proofs, the early and layout sign-off checks, the floorplan check and the own checks of the clock tree, gating and threshold mix. It fails on any miss that `signoff/pending` does not list. The whole sign-off run (`make signoff`, with `signoff run signoff/vet_engine.toml -j 6`) took 137 minutes for vet_engine and 139 minutes for vet_engine_1300 in release 1.4, and needs the machine to itself, so it stays outside CI.
 
 Every target takes `GRADE=1300` for the 1.3 GHz grade, which builds into `build/vet_engine_1300/` with `design_1300.json`, `signoff/vet_engine_1300.toml` and the settings of `flow/grade_1300.tcl` on top of `flow/settings.tcl`. Without it the target serves vet_engine. Both grades can be built side by side from one checkout.
 
